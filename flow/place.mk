@@ -6,3 +6,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = flow/fanout_trees.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
+
+# repair_design keeps 20% under the slew and capacitance limits from placement on, because routed
+# nets at the slow corner came out up to 12% over limits that the placed estimate had met.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
