@@ -4,12 +4,14 @@ checks_build ?= build/checks
 checks_odb ?= build/iwe/6_final.odb
 checks_gds ?= build/iwe/6_final.gds
 checks_signoff ?= build/signoff/iwe
+checks_views ?= build/views
+checks_platform ?= build/platform/asap7_m7
 PYTHON_EXE ?= python3
 
 checks_openroad = openroad -exit -no_splash -python
 checks_bad = $(checks_build)/bad
 
-.PHONY: layout-checks layout-checks-bad
+.PHONY: layout-checks layout-checks-bad reset-paths reset-paths-bad
 .PHONY: layout-vt-mix layout-straps layout-gds-layers layout-signal-layers layout-utilization layout-ir-record
 
 layout-checks: layout-vt-mix layout-straps layout-gds-layers layout-signal-layers layout-utilization layout-ir-record
@@ -39,6 +41,22 @@ layout-ir-record:
 	@mkdir -p $(checks_build)
 	set -o pipefail; $(checks_openroad) scripts/ir_record.py --signoff $(checks_signoff) --database $(checks_odb) 2>&1 \
 		| tee $(checks_build)/ir_record.log
+
+# Each reset port must reach its gated handshake outputs within the functional constraints' bound,
+# through the synchronizer's clear, at the slow and fast corners. The kit's one extraction serves both.
+reset_paths = VIEWS_PLATFORM=$(checks_platform) VIEWS_DATABASE=$(checks_odb) VIEWS_SPEF=$(checks_views)/iwe_ss.spef \
+	VIEWS_CLOCK_TREE=1 openroad -no_splash -threads 2 -exit scripts/reset_paths.tcl
+
+reset-paths:
+	@mkdir -p $(checks_build)
+	set -o pipefail; status=0; for corner in ss ff; do \
+		RESET_PATHS_SDC=constraints/func.sdc VIEWS_CORNER=$$corner $(reset_paths) 2>&1 \
+			| tee $(checks_build)/reset_paths_$$corner.log | grep -E '^(PASS|FAIL)|rror' || status=1; \
+	done; exit $$status
+
+reset-paths-bad:
+	@mkdir -p $(checks_bad)
+	$(call checks_must_fail,RESET_PATHS_SDC=tests/cases/reset_paths/tight.sdc VIEWS_CORNER=ss $(reset_paths),$(checks_bad)/reset_paths.log,^FAIL reset path: core_rst_n to cmd_ready at SS)
 
 # Each check must fail on a broken copy of its input with its own message: the command, its log
 # and the line that it must print.
