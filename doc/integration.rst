@@ -203,20 +203,19 @@ lies above M7.
 The M7 straps run north to south over the core, from y = 1.071 um to
 145.809 um, in pairs of one VDD and one VSS strap. Each strap is 0.544 um
 wide, and the two straps of a pair are 0.6 um apart with VDD on the west. The
-28 pairs are centred at x = 10.8 um to 280.8 um in steps of 10 um, which is
-5 um either side of every multiple of 10 um from the outline's centre line at
-x = 145.8 um. One more VDD strap lies at the east end, centred at
-x = 290.228 um.
+44 pairs are centred at x = 2.459 um to 289.140 um in steps of 6.667 um, so
+that a pair is centred 3.333 um either side of every multiple of 40 um from
+the outline's centre line at x = 145.8 um.
 
 The chip's bumps sit on a 40 um grid with VDD and VSS alternating in a
 checkerboard, and each bump feeds every M7 strap of its net under its 12 um
 pad. The block must be placed with a VDD bump site at the centre of its
-outline, at (145.8, 73.44) um in block coordinates, within 0.15 um in x. Seven
+outline, at (145.8, 73.44) um in block coordinates, within 1.8 um in x. Seven
 columns of three sites then fall on the block, and each pad covers the two
-pairs 5 um either side of its centre with 0.156 um to spare, which gives
-every site two straps of its own net. This is the placement for which the
-static IR drop was analysed. A placement off this rule can leave a site with
-one strap of its net or none.
+pairs 3.333 um either side of its centre with 1.82 um to spare on each side,
+which gives every site two straps of its own net. This is the placement for
+which the static IR drop was analysed. A placement off this rule can leave a
+site with one strap of its net or none.
 
 The block is held to a static drop of at most 3% per rail at TT, measured
 from the M7 feed points. It is the block's share of the chip's budget, so the

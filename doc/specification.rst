@@ -655,6 +655,38 @@ within its pad. A uniform pattern meets this wherever the sites fall when the
 straps of one net repeat at less than 6 um, which at the 25% share still
 leaves each strap about 11 tracks for its width and spacing.
 
+The grid is drawn as follows. The M7 straps are the widest that the layer
+allows, and M6 allows no width between 0.288 um and 0.416 um.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - layer
+     - straps
+     - placement
+   * - M1, M2
+     - 0.018 um rails
+     - on every row boundary
+   * - M5
+     - VDD and VSS pairs of 0.12 um, 0.072 um apart
+     - every 5.4 um over the logic
+   * - M5 over a macro
+     - VDD and VSS pairs of 0.216 um, 0.072 um apart
+     - every 2.16 um across each macro, over its M4 supply pins
+   * - M6
+     - VDD and VSS pairs of 0.288 um, 0.096 um apart
+     - every 4.59 um (17 rows)
+   * - M7
+     - VDD and VSS pairs of 0.544 um, 0.6 um apart
+     - every 6.667 um, six pairs to each 40 um of the bump grid, centred
+       3.333 um either side of each bump column
+
+Each macro draws 5 to 6.6 mW in the analysis (up to about 9 mA at 0.7 V), and
+a register file is only 8.36 um wide, so its supply pins get their own M5
+straps rather than the one or two that the logic's pitch would give them. Each pad is modelled as feeding
+its straps at a point every 0.5 um along the 12 um that it covers.
+
 The static drop is at most 3% per rail at TT, measured from the M7 feed points.
 It is the block's share of the chip's budget, because the drops of the block
 and the adapter top add. The analysis takes 4 mW per 256x128 macro, 2.5 mW per
