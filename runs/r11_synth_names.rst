@@ -30,12 +30,13 @@ partner ("unmatched").
    Widening base width of memory u_read_responder.list_head ... by factor 16
    FAIL  rtl          2070 of 14924 registers' next states differ from the RTL
 
-The synthesis preparation step now maps the register arrays to flops
-(``memory_collect`` and ``memory_map`` in flow/synth_canonicalize.tcl), ahead
-of the memory passes, so that every flop keeps its array, entry and bit in
-its name. Synthesis ran with NUM_QP = 32 on four threads, and the rtl check
-judged the synthesized database (1_synth.odb) in a scratch configuration
-that differed from signoff/iwe.toml only in its database.
+The fix maps the register arrays to flops in the synthesis preparation step,
+ahead of the memory passes, so that every flop keeps its array, entry and bit
+in its name. It is two lines at the end of flow/synth_canonicalize.tcl,
+``memory_collect`` and ``memory_map``. For this run they were applied in a
+scratch checkout. Synthesis ran with NUM_QP = 32 on four threads, and the rtl
+check judged the synthesized database (1_synth.odb) in a scratch
+configuration that differed from signoff/iwe.toml only in its database.
 
 .. code-block:: text
 
@@ -66,6 +67,7 @@ that differed from signoff/iwe.toml only in its database.
 
 The 19 fewer flops are the 19 that had no name before. The two undecided
 points, ``u_key_check.header_qp[5]`` and ``[6]``, rest on the random runs,
-which found no difference. The change has not been through the layout: the
-final netlist's rtl check, and the timing, size and area of a layout built
-from this synthesis, are still to be measured.
+which found no difference. The change is not yet in the flow, because r10,
+the full run from a clean checkout, was already past synthesis. It goes in
+with the next full run, which must also measure the final netlist's rtl
+check and the timing, size and area of a layout built from this synthesis.

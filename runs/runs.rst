@@ -112,6 +112,36 @@ modes. A dash marks a figure that the stage does not give.
      - 1
      - 93,057
      - 22,748
+   * - r10_signoff
+     - 32
+     - make signoff from a clean checkout
+     - -5.4
+     - -8.6
+     - -2.5
+     - 0
+     - 1
+     - 92,892
+     - 22,801
+   * - r11_synth_names
+     - 32
+     - synthesis with the arrays mapped first
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 86,936
+     - 20,618
+   * - r12_ir_grid
+     - 32
+     - new grid on a copy of r09, ir check only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

@@ -9,12 +9,13 @@ request order per queue pair, until the SCSI Response retires the task. It is
 one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros.
 
-![Routed iwe, run r09 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r09_route/routed.png)
+![Routed iwe, run r10 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r10_signoff/routed.png)
 
-The block is not signed off. The whole flow runs from the RTL to GDS and the
-hand-off views, and `make signoff` runs the sign-off command on both modes
-and the project's own checks. The misses that remain stand in
-signoff/pending, each with its figure.
+The block is not signed off. One `make signoff` from a clean checkout (run
+r10) builds the flow from the RTL to GDS and the hand-off views, runs the
+sign-off command on both modes at SS, TT and FF, and runs the project's own
+checks. The misses that remain stand in signoff/pending, each with its
+figure.
 
 The RTL is frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review or a
@@ -22,75 +23,85 @@ failing test.
 
 ## Targets and results
 
-Sign-off figures come from run r09 (layout of commit 739892e, judged with the
-constraints and configuration of commit 15cab67); bench figures from the RTL
-of commit 0a33467.
+Sign-off figures come from run r10, `make signoff` on a clean checkout of
+commit bcf1ad1, whose RTL is that of commit 0a33467. The reset-path figures
+come from `make reset-paths` on the r10 layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r09 bench |
-| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r09 bench |
-| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r09 |
-| coverage of lines and branches | 90% | 99.8%, 99.5% | r09 |
-| mutants caught (general, control) | 85%, 70% | 86.7% (26 of 30), 100% | r09 |
-| setup WNS, func, SS / TT / FF | met | +3.2 / +174.2 / +231.6 ps | r09 |
-| hold WNS, both modes, worst | met | -54.4 ps at SS, -38.8 ps at FF, on 8 to 11 scan_in paths | r09 |
-| core_clk port registers to the mean arrival, func | 30 ps (plan), 55.6 ps (sign-off) | 16.0 ps | r09 |
-| clock pin slew at TT | at most 60 ps | 56.5 ps | r09 |
-| static IR drop, VDD / VSS | at most 3% | 8.36% / 10.93% | r09 |
-| power at TT, the workload | a record | 108.1 mW, of which 81.8 mW macros | r09 |
-| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r09 |
-| router markers | none | 1 | r09 |
-| RTL against the final netlist (rtl check) | proved | 2,070 of 14,924 registers differ | r09 |
-| slew and capacitance | within Liberty | 64 slew and 1 capacitance misses at SS | r09 |
-| M6 / M7 strap share | at most 20% / 25% of tracks | 15.7% / 14.2% | r09 own check |
-| no shape above M7, signals on M2 to M7 | none | none | r09 own check |
-| SLVT share | at most 32% of instances | 0.4% of logic cells | r09 own check |
-| scan chains | 16, core chains within 5% | 16, 961 or 962 flops, 0.06% | r09 own check |
-| unknown control outputs after reset | none | none | r09 own check |
-| utilization of the core | 52% at the floorplan | 54.3% routed | r09 own check |
-| instances, NUM_QP = 32 | about 50,000 (estimate) | 84,396 synthesized, 93,070 in the final netlist | r09 |
+| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r10 |
+| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r10 |
+| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r10 |
+| coverage of lines and branches | 90% | 99.8%, 99.5% | r10 |
+| mutants caught (general, control) | 85%, 70% | 86.7% (26 of 30), 100% | r10 |
+| setup WNS, func, SS / TT / FF | met | -5.4 / +148.7 / +198.7 ps | r10 |
+| hold WNS, both modes, SS / TT / FF | met | +1.6 / +3.3 / -2.5 ps | r10 |
+| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 20.4 ps | r10 |
+| clock pin slew at TT | at most 60 ps | 54.9 ps | r10 |
+| reset port to gated handshake output, SS | one core period with the output budget | 133.6 ps slack, worst | r10 own check |
+| static IR drop, VDD / VSS | at most 3% | 5.07% / 6.48% | r10 |
+| power at TT, the workload | a record | 108.1 mW, of which 81.8 mW macros | r10 |
+| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r10 |
+| router markers | none | 1 | r10 |
+| RTL against the final netlist (rtl check) | proved | 2,072 of 14,924 registers differ | r10 |
+| RTL against the synthesized netlist, arrays mapped first | proved | 14,519 of 14,521 proved, 2 on random runs | r11 |
+| slew and capacitance | within Liberty | 50 slew misses at FF, 5 at TT, none at SS | r10 |
+| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r10 own check |
+| no shape above M7, signals on M2 to M7 | none | none | r10 own check |
+| SLVT share | at most 32% of instances | 0.3% of logic cells | r10 own check |
+| scan chains | 16, core chains within 5% | 16, 961 or 962 flops, 0.06% | r10 own check |
+| unknown control outputs after reset | none | none | r10 own check |
+| utilization of the core | 52% at the floorplan | 54.4% routed | r10 own check |
+| instances, NUM_QP = 32 | about 50,000 (estimate) | 84,396 synthesized, 92,892 placed | r10 |
 
 Figures that rest on the macros' typical-only views are estimates.
 
 ## Open items
 
-Every miss of r09 stands in signoff/pending with its figure.
+Every miss of r10 stands in signoff/pending with its figure.
 
-- Static IR drop is 8.4% on VDD and 10.9% on VSS against 3%, with a median
-  drop of 2.6%, so the M1 to M7 grid is short everywhere and needs more metal
-  and vias within the M6 and M7 strap shares. The analysis takes 108 mW, and
-  82 mW of it is macro power: signoff adds the locked macro_mw values
-  (34 mW in all, the requirement's figures) to the macros' own Liberty power
-  (48 mW), while the requirement takes 34 mW for the macros in all
-  (runs/r08_route.rst).
-- The rtl check finds 2,070 registers whose next state differs from the RTL,
-  in arrays written at a computed index and in the clock-gated transmit
-  register. The bench passes on both netlists and equiv proves the final
-  netlist equal to the synthesized one. The cause is not found.
-- Hold misses of up to 54 ps remain on the paths from each scan_in port to
-  its chain's first flop. r09 was built before the constraints timed those
-  paths in the flow. The same change and the scan_in port buffers that the
-  stitcher now adds have not been through a full run.
-- 64 pins miss the 320 ps slew limit at SS and one output misses its
-  capacitance limit, none repaired yet. No ECO stage exists yet.
-- One M4 spacing marker stays at a pin of u_key_check.u_key_table_1 after 64
-  detailed-routing iterations, in r08 and r09 alike.
+- Static IR drop is 5.1% on VDD and 6.5% on VSS against 3%, with a median
+  of about 9 mV (1.3%). The worst drops lie at the four staging register
+  files, which sit together near the south edge, and at the read queues in
+  the north-east corner, far from a bump of the ground net. Each needs its
+  current carried sideways on M6, the one horizontal strap layer, which the
+  20% share limits. The analysis takes 108 mW, and 82 mW of it is macro
+  power: signoff adds the locked macro_mw values (34 mW in all, the
+  requirement's figures) to the macros' own Liberty power (48 mW), while the
+  requirement takes 34 mW for the macros in all (runs/r12_ir_grid.rst). The
+  next steps are floorplan changes, spreading the staging files and moving
+  the read queues off the corner.
+- The rtl check finds 2,072 registers whose next state differs from the RTL.
+  Synthesis renumbers the bits of the header array and widens the read
+  responder's list arrays, so those flops carry other RTL bits' names
+  (runs/r11_synth_names.rst). Mapping the arrays before synthesis proves the
+  synthesized netlist. That change is not yet in the flow and needs a full
+  run.
+- Setup misses by 5.4 ps at SS on three paths from a segment bank's read data
+  to the walker's compare-and-select stage, which has had no margin since the
+  first placement. Hold misses by 2.5 ps at FF on one SRAM write-data pin.
+- 50 pins at FF and 5 at TT exceed the 320 ps slew limit, all on one net that
+  a BUFx24 drives to 126 loads.
+- No ECO stage exists yet. The last timing and slew misses above are what it
+  would repair on the routed database.
+- One M4 spacing marker stays between the wire to u_key_table_0's rd_out[0]
+  and u_key_table_1, because the two key tables abut and that pin lies
+  0.048 um above their shared edge. It needs a gap between them.
 - The block is about 1.9 times the planned instance count, with NUM_QP at its
   lowest accepted value of 32 (runs/r02_synth_qp32.rst).
-- The mutants check passes at exactly its bar (26 of 30). The four survivors
-  change behaviour that the specification leaves free or that no legal input
-  reaches, so no test from the specification kills them.
-- CI takes about 49 minutes on this machine, against the aim of 20, most of
+- The mutants check passes at exactly its bar (26 of 30). Of the four
+  survivors, three change the bridge's and the registers' behaviour only
+  inside a reset shorter than the specified minimum or where the interface
+  allows either outcome (an access in flight at a core reset may end with an
+  error or complete), and one delays the walker by a cycle only while it is
+  busy, which no rate or latency target covers. No test from the
+  specification kills them.
+- CI takes about 52 minutes on this machine, against the aim of 20, most of
   it in timing-driven global placement. A whole `make signoff` takes about
-  four hours, of which detailed routing is 1 h 40 min.
+  4 h 27 min, of which detailed routing is 1 h 38 min.
 - The stage-4 account forwarding is reached only after a READ waited on the
   task context port, which no bench run forces. The check pipeline model
   covers it.
-- The constraints' comment on the reset ports says one core period bounds the
-  reset's path to the gated handshake outputs, but no timed path from
-  core_rst_n to cmd_ready was found in the functional mode, so that bound is
-  not shown by timing.
 
 ## Tools
 
@@ -115,7 +126,7 @@ check (with its expected failure on a broken copy).
 | `make model` | the two Murphi models, each under five minutes |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; about four hours from a clean checkout by the stage times of r09, not yet run as one command |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; about 4 h 27 min from a clean checkout on eight threads (r10) |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -132,6 +143,7 @@ The own checks cover what the sign-off command does not measure.
 | `layout-signal-layers` | signal wires only on M2 to M7 |
 | `layout-utilization` | utilization of the core, a record |
 | `layout-ir-record` | where the sign-off run's worst static drop lies on each rail |
+| `reset-paths` | each reset port to its gated handshake outputs, through the reset synchronizer's clear, within one core period at SS and FF |
 
 The registers on port paths, their skew and the clock insertion are judged
 by the sign-off command's clocks check, which gives port_skew_ns and
