@@ -66,11 +66,12 @@ strap shares of that copy are those of the new floorplan.
 
 The median now lies well inside the 21 mV limit, but the macros still miss it.
 The four staging register files sit together 21 um above the south edge,
-between x = 177 and 238 um, and draw about 26 mW in the analysis, 26 um from the
-nearest VDD bump, and the two read queues draw 13 mW on the east edge from y = 79 um up to
-the north-east corner, about 60 um from the nearest VSS bumps. M7 runs north to south only,
-so the current reaches them sideways on M6, the one horizontal strap layer,
-which the 20% share holds to about 6 ohm per square for each net.
+between x = 177 and 238 um, and draw about 26 mW in the analysis, 26 um from
+the nearest VDD bump. The two read queues draw 13 mW on the east edge from y =
+79 um up to the north-east corner, about 60 um from the nearest VSS bumps. M7
+runs north to south only, so the current reaches them sideways on M6, the one
+horizontal strap layer, which the 20% share holds to about 6 ohm per square
+for each net.
 
 Two further steps were not taken in this run. The macros' analysed power is
 their Liberty power (4.8 mW for a register file, 2.4 mW for a single-port
