@@ -21,6 +21,7 @@ STAGING_ABOVE_SOUTH = 20.0
 WEST_STRIP = 20.0
 BUMP_PITCH = 40.0
 BUMP_PAD = 12.0
+FEED_STEP = 0.5
 STRAP_SHARE = {"M6": 0.20, "M7": 0.25}
 CHAINS = 16
 CHAIN_BALANCE = 0.05
@@ -269,7 +270,14 @@ check("bump straps", sites and not short,
 
 with open(arguments.signoff, "rb") as file:
     sources = tomllib.load(file).get("power", {}).get("sources", {})
-expected = {(net, round((b[0] + b[2]) / 2, 3), round(y, 3)) for net, x, y, under in sites for b in under}
+# Each pad feeds its straps at a point every FEED_STEP along the length that it covers.
+expected = set()
+for net, x, y, under in sites:
+    for b in under:
+        low = max(b[1], y - BUMP_PAD / 2)
+        high = min(b[3], y + BUMP_PAD / 2)
+        for k in range(int((high - low) / FEED_STEP) + 1):
+            expected.add((net, round((b[0] + b[2]) / 2, 3), round(low + k * FEED_STEP, 3)))
 given = {(net, round(point[1], 3), round(point[2], 3)) for net, points in sources.items() for point in points
          if point[0] == "M7"}
 check("power sources", given == expected,

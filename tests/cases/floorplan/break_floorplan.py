@@ -39,4 +39,13 @@ task_context = macro("u_task_context").getBBox()
 cell = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("NAND2"))
 cell.setLocation(task_context.xMax() + dbu // 2, task_context.yMin() + 5 * dbu)
 
+# the VDD straps moved 3 um east, so each VDD bump covers one and the feed points miss them
+for swire in block.findNet("VDD").getSWires():
+    for sbox in list(swire.getWires()):
+        if not sbox.isVia() and sbox.getTechLayer().getName() == "M7":
+            layer = sbox.getTechLayer()
+            box = (sbox.xMin() + 3 * dbu, sbox.yMin(), sbox.xMax() + 3 * dbu, sbox.yMax())
+            odb.dbSBox.destroy(sbox)
+            odb.dbSBox.create(swire, layer, *box, "STRIPE")
+
 odb.write_db(db, target)
