@@ -34,9 +34,9 @@ Data flow
 A command descriptor arrives on cmd in four beats. The command intake checks
 it, allocates a task and writes everything the task needs in one cycle: the
 task context, both key table words, the task's four segments and the PDU job
-for the PDU builder. The intake sums the segment lengths into start offsets at
-this point, so the segment walker later compares offsets and never adds before
-its select.
+for the PDU builder. The intake sums the segment lengths into start and end
+offsets at this point, so the segment walker later compares offsets and never
+adds before its select.
 
 The PDU builder turns each job into a SCSI Command PDU and its Data-Out PDUs,
 and offers them one at a time to the segment walker as packet requests. The
@@ -155,7 +155,7 @@ Memories
      - fakeram_256x128
      - 4
      - bank b at address t holds segment b of task t (host address,
-       length, start offset)
+       end offset, start offset)
    * - inbound READ queue
      - fakeregfile_128x64
      - 2
@@ -251,8 +251,14 @@ specification's limit of 10. It holds without contention, which means that
 nothing else is in the check pipeline, the responder and the walker are idle,
 the staging is empty, credits are available and host_req_ready is high. The
 compare and select stands in the cycle after the bank read, as the
-requirements, section Requirements, fix it. It is the tightest stage, at about 770 ps of the 1,111 ps cycle at the
-slow corner with a 240 ps derated macro read.
+requirements, section Requirements, fix it. It is the tightest stage. Each
+bank word carries the segment's end offset beside its start offset, so the
+bytes left in a segment are one difference (end offset less the packet's
+offset), formed in parallel with the offset compares, and no three-operand sum
+follows the bank read. Offsets of 2\ :sup:`32` or more are stored as all
+ones. Because the expected data transfer length is below 2\ :sup:`32`, no
+packet offset reaches a saturated start, and a segment whose end saturates
+always holds at least the bytes that remain in the transfer.
 
 The burst account is a read-modify-write on the task context, and requests for
 one task can follow each other before the previous update is written back. The
@@ -528,6 +534,13 @@ The RTL is frozen at commit 0a33467, the last commit that changed rtl/ or
 macros/, with this outline: a die of 291.6 um by 146.88 um
 (42,830 um\ :sup:`2`) and a core of 289.44 um by 144.72 um. A later RTL
 change needs a reason from a report, a review or a failing test.
+
+One change has been made since the freeze. Run r10's sign-off report gave
+-5.4 ps of setup at SS on three endpoints of the segment walker's select stage
+(segment bank read data to walk_segment_left), which had had no margin since
+run r04. The segment banks now hold end offsets in place of lengths, as
+`READ service pipeline`_ describes. The pipeline's stages and its latency
+are unchanged.
 
 .. list-table:: Macro sizes
    :header-rows: 1

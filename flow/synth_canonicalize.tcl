@@ -12,3 +12,8 @@ set remaining [tee -q -s result.string select -list t:iwe_clock_gate*]
 if {$remaining ne ""} {
     error "clock gates left unmapped: $remaining"
 }
+
+# Register arrays are mapped to flops here, because the later memory passes renumber the bits of
+# an array and widen some, and the flops would then carry the names of other RTL bits.
+memory_collect
+memory_map

@@ -63,6 +63,7 @@ module iwe_cmd_intake
   logic later_segments_used;
   logic [32:0] leading_total;
   logic [33:0] trailing_start;
+  logic [33:0] trailing_end;
   logic [32:0] trailing_total;
   logic [33:0] edtl_shortfall;
 
@@ -105,6 +106,10 @@ module iwe_cmd_intake
         lowest_set = 4'(i);
       end
     end
+  endfunction
+
+  function automatic logic [31:0] saturated(input logic [33:0] offset);
+    return (offset[33:32] != 2'b00) ? '1 : offset[31:0];
   endfunction
 
   // command port
@@ -169,29 +174,31 @@ module iwe_cmd_intake
   assign low_length_kept = low_length_used ? low_length : '0;
   assign high_length_kept = high_length_used ? high_length : '0;
 
-  // Start offsets at or beyond 2^32 are stored as all ones. No buffer offset
-  // reaches them, so the walker never selects such a segment.
+  // Offsets at or beyond 2^32 are stored as all ones. No buffer offset
+  // reaches them, so the walker never selects a segment that starts there,
+  // and a segment that ends there is never read to its stored end.
   assign trailing_start = {1'b0, leading_total} + {2'b00, low_length_kept};
+  assign trailing_end = trailing_start + {2'b00, high_length_kept};
 
   always_ff @(posedge clock) begin
     if (beat_take && beat_index == 2'd2) begin
       later_segments_used <= high_length_used & (high_length != '0);
       leading_total <= {1'b0, low_length_kept} + {1'b0, high_length_kept};
       command_segments[0].start_offset <= '0;
-      command_segments[0].length <= low_length_kept;
+      command_segments[0].end_offset <= low_length_kept;
       command_segments[0].host_address <= beat[63:0];
       command_segments[1].start_offset <= low_length_kept;
-      command_segments[1].length <= high_length_kept;
+      command_segments[1].end_offset <= saturated(34'({1'b0, low_length_kept} + {1'b0, high_length_kept}));
       command_segments[1].host_address <= beat[191:128];
     end
     if (beat_take && beat_index == 2'd3) begin
       trailing_total <= {1'b0, low_length_kept} + {1'b0, high_length_kept};
       edtl_shortfall <= {2'b00, command_edtl} - {1'b0, leading_total};
-      command_segments[2].start_offset <= leading_total[32] ? '1 : leading_total[31:0];
-      command_segments[2].length <= low_length_kept;
+      command_segments[2].start_offset <= saturated({1'b0, leading_total});
+      command_segments[2].end_offset <= saturated(trailing_start);
       command_segments[2].host_address <= beat[63:0];
-      command_segments[3].start_offset <= (trailing_start[33:32] != 2'b00) ? '1 : trailing_start[31:0];
-      command_segments[3].length <= high_length_kept;
+      command_segments[3].start_offset <= saturated(trailing_start);
+      command_segments[3].end_offset <= saturated(trailing_end);
       command_segments[3].host_address <= beat[191:128];
     end
   end

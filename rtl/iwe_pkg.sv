@@ -37,7 +37,7 @@ package iwe_pkg;
   // segment bank word
   typedef struct packed {
     logic [31:0] start_offset;
-    logic [31:0] length;
+    logic [31:0] end_offset;
     logic [63:0] host_address;
   } segment_t;
 

@@ -270,9 +270,10 @@ module iwe_seg_walker
   end
 
   // compare and select on the bank outputs
-  // Start offsets are 32-bit sums, so a segment that starts at 4 GiB or more
-  // shows up with a start below its predecessor's; it and every later
-  // segment lie beyond any offset and are excluded.
+  // The intake stores each segment's end offset beside its start, so the
+  // bytes left in every segment take one two-operand difference in parallel
+  // with the compares. Offsets of 4 GiB or more are stored as all ones, and
+  // a segment that starts there lies beyond any offset.
   always_comb begin
     logic ordered;
     ordered = 1'b1;
@@ -281,8 +282,8 @@ module iwe_seg_walker
       if (b > 0) begin
         ordered = ordered & at_least(bank_word[b].start_offset, bank_word[b-1].start_offset);
       end
-      segment_hit[b] = ordered & (bank_word[b].length != 32'd0) & at_least(select_offset, bank_word[b].start_offset);
-      segment_left[b] = bank_word[b].start_offset + bank_word[b].length - select_offset;
+      segment_hit[b] = ordered & (bank_word[b].end_offset != bank_word[b].start_offset) & at_least(select_offset, bank_word[b].start_offset);
+      segment_left[b] = bank_word[b].end_offset - select_offset;
     end
   end
 
@@ -398,7 +399,7 @@ module iwe_seg_walker
         walk_start[b] <= bank_word[b].start_offset;
       end
       for (int b = 1; b < 4; b++) begin
-        upcoming_length[b] <= bank_word[b].length;
+        upcoming_length[b] <= bank_word[b].end_offset - bank_word[b].start_offset;
       end
     end else if (walk_state == WALK_UPDATE) begin
       walk_packet_left <= walk_packet_left - {14'd0, taken_length};
