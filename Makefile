@@ -33,7 +33,10 @@ transcript: model-transcript
 
 ci: function transcript ci-flow
 
-ci-flow: place check-floorplan check-floorplan-bad early
+# CI's flow stops at global placement.
+ci-flow: global-place
+	$(MAKE) check-floorplan check-floorplan-bad early checked_database=$(flow_results)/3_3_place_gp.odb \
+		floorplan_check_args=--global-placement floorplan_unjudged='macro halos'
 
 # The whole sign-off: the flow to GDS, the hand-off views, the sign-off command on both modes and
 # the project's own checks. Every part runs, and the target fails if any part failed.

@@ -37,7 +37,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-.PHONY: platform synth floorplan place cts grt route finish outline check-floorplan check-floorplan-bad early flow-force
+.PHONY: platform synth floorplan global-place place cts grt route finish outline check-floorplan check-floorplan-bad early flow-force
 
 # platform
 platform: $(flow_platform)/trim.sha256
@@ -72,16 +72,20 @@ $(flow_stamps)/floorplan.sha256: $(flow_platform)/trim.sha256 flow-force
 $(flow_results)/2_floorplan.odb: $(flow_results)/1_synth.odb $(flow_stamps)/floorplan.sha256
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-floorplan
 
-# placement
+# placement, and global placement alone for CI
 place: $(flow_results)/3_place.odb
+global-place: $(flow_results)/3_3_place_gp.odb
 
 $(flow_stamps)/place.sha256: $(flow_platform)/trim.sha256 flow-force
 	$(call flow_stamp,flow/config.mk flow/place.mk flow/fanout_trees.tcl flow/place_report.tcl flow/flow.sdc constraints/func.sdc $(flow_platform)/trim.sha256 \
 		$(addprefix $(FLOW_HOME)/scripts/,global_place_skip_io.tcl io_placement.tcl global_place.tcl resize.tcl detail_place.tcl), \
 		$(flow_dont_use))
 
-$(flow_results)/3_place.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/place.sha256
-	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-place
+$(flow_results)/3_3_place_gp.odb: $(flow_results)/2_floorplan.odb $(flow_stamps)/place.sha256
+	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(flow_results)/3_place.odb: $(flow_results)/3_3_place_gp.odb $(flow_stamps)/place.sha256
+	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # scan stitching and clock tree
 cts: $(flow_results)/4_cts.odb
@@ -130,25 +134,31 @@ $(flow_results)/6_final.gds: $(flow_results)/5_route.odb $(flow_stamps)/finish.s
 $(flow_results)/6_final.odb $(flow_results)/6_final.v $(flow_results)/6_final.spef: $(flow_results)/6_final.gds ;
 
 # own checks
-check-floorplan: $(flow_results)/3_place.odb
+# They read the placed database, or the globally placed one in CI.
+checked_database ?= $(flow_results)/3_place.odb
+floorplan_check_args ?=
+floorplan_unjudged ?=
+
+check-floorplan: $(checked_database)
 	openroad -exit -no_splash -python scripts/check_floorplan.py \
-		--floorplan $(flow_results)/2_floorplan.odb --placed $(flow_results)/3_place.odb
+		--floorplan $(flow_results)/2_floorplan.odb --placed $(checked_database) $(floorplan_check_args)
 
 # The bad case breaks a copy of the placed database, and the check must fail on each of its faults.
-check-floorplan-bad: $(flow_results)/3_place.odb
+check-floorplan-bad: $(checked_database)
 	mkdir -p $(flow_results)/bad
 	openroad -exit -no_splash -python tests/cases/floorplan/break_floorplan.py \
-		$(flow_results)/3_place.odb $(flow_results)/bad/3_place.odb
+		$(checked_database) $(flow_results)/bad/placed.odb
 	if openroad -exit -no_splash -python scripts/check_floorplan.py \
-		--floorplan $(flow_results)/2_floorplan.odb --placed $(flow_results)/bad/3_place.odb \
+		--floorplan $(flow_results)/2_floorplan.odb --placed $(flow_results)/bad/placed.odb $(floorplan_check_args) \
 		> $(flow_results)/bad/check.log 2>&1; then \
 		echo "check_floorplan passed a broken floorplan"; exit 1; fi
 	while read -r name; do \
+		[ "$$name" = "$(floorplan_unjudged)" ] && continue; \
 		grep -q "^FAIL $$name:" $(flow_results)/bad/check.log || { echo "check_floorplan missed: $$name"; exit 1; }; \
 	done < tests/cases/floorplan/expected_failures.txt
 	@echo "check_floorplan failed the broken floorplan as expected"
 
-early: $(flow_results)/3_place.odb
-	signoff run signoff/iwe.toml --early $(flow_results)/3_place.odb
+early: $(checked_database)
+	signoff run signoff/iwe.toml --early $(checked_database)
 
 flow-force:

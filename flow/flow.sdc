@@ -8,3 +8,7 @@ set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_reference -max 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_reference -min 0 -add_delay [get_ports scan_en]
+
+# No net may lean on one large buffer. At 126 spread loads on a BUFx24, r10's host response buffer
+# select broke the slew limit at FF and TT after routing, so repair builds a tree above 32 loads.
+set_max_fanout 32 [current_design]

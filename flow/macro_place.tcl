@@ -43,12 +43,15 @@ proc put_macro {inst x y orientation} {
 # tracks cannot lift it past the core edge.
 set north_edge [expr {$core_north - 0.024}]
 
-# Every macro faces its pin edge to a channel of logic 14 um wide, or is backed onto a neighbour.
+# Every macro faces its pin edge to a channel of logic 14 um wide, or backs onto a neighbour across
+# a gap of one halo. r10 kept one M4 spacing marker where a pin of a key table lay 0.048 um from
+# the edge that it shared with the other table, so no two macros abut.
 set channel 14.0
+set gap 2.0
 
 # segment banks
 # Two mirrored pairs along the north edge east of the 20 um west strip. Each pair faces its channel,
-# and the pairs abut back to back.
+# and the pairs stand back to back.
 set channels {}
 set x 20.0
 foreach bank {0 1 2 3} orientation {MY R0 MY R0} {
@@ -59,6 +62,8 @@ foreach bank {0 1 2 3} orientation {MY R0 MY R0} {
     if {$orientation eq "MY"} {
         lappend channels [list $x [expr {$x + $channel}] $y $core_north]
         set x [expr {$x + $channel}]
+    } else {
+        set x [expr {$x + $gap}]
     }
 }
 
@@ -75,48 +80,42 @@ set y $north_edge
 foreach table {0 1} {
     set inst [find_macro $block "u_key_check.u_key_table_$table.*u_ram"]
     put_macro $inst $x [expr {$y - [macro_height $inst]}] R0
-    set y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    set y [expr {double([[$inst getBBox] yMin]) / $dbu - $gap}]
 }
 
-# inbound READ queue
-# Stacked at the east end of the north edge, pins west towards the responder's logic.
-set y $north_edge
-foreach queue {0 1} {
-    set inst [find_macro $block "u_read_responder.u_read_queue_$queue.*u_ram"]
-    put_macro $inst [expr {$core_east - [macro_width $inst]}] [expr {$y - [macro_height $inst]}] R0
-    set y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+# bump sites
+# The chip's bumps stand on a 40 um grid centred on the outline, VDD at the centre and the nets
+# alternating. Between two sites of one column lies a 28 um span whose M7 straps carry VDD from
+# one site and VSS from the other, both within 20 um.
+set die [$block getDieArea]
+set centre_x [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
+set centre_y [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]
+set pitch 40.0
+
+# Places a register file centred on bump column i, between the sites of rows j and j + 1.
+proc put_on_column {inst i j orientation} {
+    upvar centre_x centre_x centre_y centre_y pitch pitch
+    set x [expr {$centre_x + $i * $pitch - [macro_width $inst] / 2}]
+    set y [expr {$centre_y + ($j + 0.5) * $pitch - [macro_height $inst] / 2}]
+    put_macro $inst $x $y $orientation
 }
 
 # response staging
-# Two mirrored pairs 20 um above the south edge, centred over the transmit pins, between the
-# aligner by the host_rsp pins and the framer by the tx pins. The first macro of a pair faces the
-# second across a channel, and the pairs abut back to back.
-set tx_west $core_east
-set tx_east $core_west
-foreach bterm [$block getBTerms] {
-    if {[string match tx_* [$bterm getName]]} {
-        set box [$bterm getBBox]
-        set tx_west [expr {min($tx_west, double([$box xMin]) / $dbu)}]
-        set tx_east [expr {max($tx_east, double([$box xMax]) / $dbu)}]
-    }
-}
-set staging {}
-set staging_width 0.0
-foreach index {0 1 2 3} {
+# Each register file draws about 6.4 mW in the static drop analysis, and r10's four abutting ones
+# gave the worst VDD drop. They stand as a square on the two bump columns east of the host_rsp
+# pins, one on each span between the south, middle and north rows of sites. The pairs face each
+# other across the 31 um channel of the aligner and framer, which lies over the tx pins.
+foreach index {0 1 2 3} column {1 1 2 2} row {-1 0 -1 0} orientation {MY MY R0 R0} {
     set inst [find_macro $block "u_pdu_builder.u_staging_$index.*u_ram"]
-    lappend staging $inst
-    set staging_width [expr {$staging_width + [macro_width $inst]}]
+    put_on_column $inst $column $row $orientation
 }
-set staging_width [expr {$staging_width + 2 * $channel}]
-set x [expr {($tx_west + $tx_east - $staging_width) / 2}]
-set y [expr {$core_south + 20.0}]
-foreach inst $staging orientation {MY R0 MY R0} {
-    put_macro $inst $x $y $orientation
-    set x [expr {$x + [macro_width $inst]}]
-    if {$orientation eq "MY"} {
-        lappend channels [list $x [expr {$x + $channel}] $y [expr {$y + [macro_height $inst]}]]
-        set x [expr {$x + $channel}]
-    }
+
+# inbound READ queue
+# The two queues stand on the easternmost bump column, one on each span, pins west towards the
+# responder's logic and clear of the north-east corner, where r10 found the worst VSS drop.
+foreach queue {0 1} row {0 -1} {
+    set inst [find_macro $block "u_read_responder.u_read_queue_$queue.*u_ram"]
+    put_on_column $inst 3 $row R0
 }
 
 # channel mouths

@@ -11,13 +11,16 @@ parser.add_argument("--placed", required=True, help="database after placement")
 parser.add_argument("--settings", nargs="+", default=["flow/config.mk", "flow/floorplan.mk"])
 parser.add_argument("--signoff", default="signoff/iwe.toml")
 parser.add_argument("--chains", action="store_true", help="require the scan chains to be stitched")
+parser.add_argument("--global-placement", action="store_true",
+                    help="the placed database is not legalized yet, and the halos are not judged")
 arguments = parser.parse_args()
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL = 14.0
 HALO = 2.0
-STAGING_ABOVE_SOUTH = 20.0
+MACRO_GAP = 2.0
+COLUMN_MACROS = ("u_staging_", "u_read_queue_")
 WEST_STRIP = 20.0
 BUMP_PITCH = 40.0
 BUMP_PAD = 12.0
@@ -95,29 +98,44 @@ check("macro orientation", not turned, ", ".join(turned) or "R0 or MY only")
 loose = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
 check("macros fixed", not loose, ", ".join(loose) or "every macro is fixed")
 
-# Macros stand flush with the north edge, within one M4 track, or stacked under one that does, except
-# the response staging.
+# Macros stand flush with the north edge, within one M4 track, or stacked one gap under one that
+# does, except the register files of the staging and the READ queue. Each of those is centred on a
+# bump column, in the span between two rows of sites, so that it lies between a VDD and a VSS site.
+centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+columns = [centre[0] + BUMP_PITCH * i for i in range(-10, 11) if die[0] <= centre[0] + BUMP_PITCH * i <= die[2]]
+rows = [centre[1] + BUMP_PITCH * j for j in range(-10, 11) if die[1] <= centre[1] + BUMP_PITCH * j <= die[3]]
 north = {name for name, box in boxes.items() if core[3] - box[3] <= 0.048}
 for _ in boxes:
     north |= {name for name, box in boxes.items()
-              if any(abs(boxes[above][1] - box[3]) < 1e-3 and box[0] < boxes[above][2] and boxes[above][0] < box[2]
+              if any(abs(boxes[above][1] - box[3] - MACRO_GAP) < 0.05 and box[0] < boxes[above][2] and boxes[above][0] < box[2]
                      for above in north)}
-tx_pins = [box_um(box) for bterm in placed.getBTerms() if bterm.getName().startswith("tx_")
-           for bpin in bterm.getBPins() for box in bpin.getBoxes()]
-tx_span = (min(b[0] for b in tx_pins), max(b[2] for b in tx_pins))
 misplaced = []
 for inst in macros:
     box = boxes[inst.getName()]
-    if "u_staging_" in inst.getName():
-        if abs(box[1] - core[1] - STAGING_ABOVE_SOUTH) > 0.1 or box[0] < tx_span[0] or box[2] > tx_span[1]:
-            misplaced.append(f"{inst.getName()} at ({box[0]:.2f}, {box[1]:.2f})")
+    if any(part in inst.getName() for part in COLUMN_MACROS):
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        on_column = any(abs(x - column) < 0.1 for column in columns)
+        in_span = any(low < box[1] and box[3] < low + BUMP_PITCH and abs(y - low - BUMP_PITCH / 2) < 0.1
+                      for low in rows)
+        if not (on_column and in_span):
+            misplaced.append(f"{inst.getName()} centred at ({x:.2f}, {y:.2f})")
     elif inst.getName() not in north:
         misplaced.append(f"{inst.getName()} top at {box[3]:.3f}, north edge {core[3]:.3f}")
     elif box[0] < WEST_STRIP - 1e-3:
         misplaced.append(f"{inst.getName()} in the west strip")
 check("macro rows", not misplaced,
-      "; ".join(misplaced) or "north macros flush north or stacked, staging 20 um above the south edge "
-      f"within the tx pins (x {tx_span[0]:.1f} to {tx_span[1]:.1f} um)")
+      "; ".join(misplaced) or "north macros flush north or stacked, staging and READ queue register files "
+      "centred on bump columns between two rows of sites")
+
+
+def gap(a, b):
+    return max(a[0] - b[2], b[0] - a[2], a[1] - b[3], b[1] - a[3])
+
+
+close = [f"{a} and {b} {gap(boxes[a], boxes[b]):.3f} um" for i, a in enumerate(boxes) for b in list(boxes)[i + 1:]
+         if gap(boxes[a], boxes[b]) < MACRO_GAP - 0.05]
+check("macro spacing", not close, ", ".join(close) or f"every pair of macros at least {MACRO_GAP} um apart")
 
 overlapping = [f"{a} and {b}" for i, a in enumerate(boxes) for b in list(boxes)[i + 1:] if overlap(boxes[a], boxes[b])]
 check("macro overlaps", not overlapping, ", ".join(overlapping) or "none")
@@ -135,13 +153,18 @@ blocked = [f"{inst.getName()} faces {other}" for inst in macros for other, box i
            if other != inst.getName() and overlap(pin_side(inst), box)]
 check("pin channels", not blocked, ", ".join(blocked) or "every pin edge faces 14 um or more of logic")
 
-# No standard cell inside a macro's halo, and soft blockages at the channel mouths.
-halos = [(b[0] - HALO, b[1] - HALO, b[2] + HALO, b[3] + HALO) for b in boxes.values()]
-intruders = [inst.getName() for inst in placed.getInsts()
-             if not inst.getMaster().isBlock() and any(overlap(box_um(inst.getBBox()), halo) for halo in halos)]
-check("macro halos", not intruders,
-      f"{len(intruders)} cells within {HALO} um of a macro, e.g. {intruders[:3]}" if intruders
-      else f"no cell within {HALO} um of a macro")
+# No standard cell inside a macro's halo, and soft blockages at the channel mouths. Global placement
+# still leaves cells inside the macros, which legalization moves out, so halos are judged only on a
+# legalized database.
+if arguments.global_placement:
+    print("NOTE macro halos: not judged, because the cells are not legalized before detailed placement")
+else:
+    halos = [(b[0] - HALO, b[1] - HALO, b[2] + HALO, b[3] + HALO) for b in boxes.values()]
+    intruders = [inst.getName() for inst in placed.getInsts()
+                 if not inst.getMaster().isBlock() and any(overlap(box_um(inst.getBBox()), halo) for halo in halos)]
+    check("macro halos", not intruders,
+          f"{len(intruders)} cells within {HALO} um of a macro, e.g. {intruders[:3]}" if intruders
+          else f"no cell within {HALO} um of a macro")
 soft = [box_um(blockage.getBBox()) for blockage in placed.getBlockages() if blockage.isSoft()]
 spans = {}
 for a in macros:
@@ -250,9 +273,6 @@ for layer_name, limit in STRAP_SHARE.items():
     share = len(covered) / len(tracks)
     check(f"{layer_name} strap share", share <= limit, f"{share:.1%} of {len(tracks)} tracks, limit {limit:.0%}")
 
-centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
-columns = [centre[0] + BUMP_PITCH * i for i in range(-10, 11) if die[0] <= centre[0] + BUMP_PITCH * i <= die[2]]
-rows = [centre[1] + BUMP_PITCH * j for j in range(-10, 11) if die[1] <= centre[1] + BUMP_PITCH * j <= die[3]]
 m7 = {net: straps(net, "M7") for net in ("VDD", "VSS")}
 sites = []
 short = []

@@ -26,6 +26,18 @@ key_table.setPlacementStatus("PLACED")
 x, y = key_table.getLocation()
 key_table.setLocation(x, y - 10 * dbu)
 
+# a staging register file moved 5 um north, off its span between the bump rows
+staging = macro("u_staging_1")
+staging.setPlacementStatus("PLACED")
+x, y = staging.getLocation()
+staging.setLocation(x, y + 5 * dbu)
+
+# segment bank 2 pushed back against bank 1
+bank = macro("u_segment_bank_2")
+bank.setPlacementStatus("PLACED")
+x, y = bank.getLocation()
+bank.setLocation(x - 2 * dbu, y)
+
 # a command data pin moved to the west edge on M4
 bterm = block.findBTerm("cmd_data[5]")
 for bpin in list(bterm.getBPins()):
@@ -34,10 +46,11 @@ bpin = odb.dbBPin.create(bterm)
 odb.dbBox.create(bpin, db.getTech().findLayer("M4"), 0, 60 * dbu, 100, 60 * dbu + 24)
 bpin.setPlacementStatus("FIRM")
 
-# a standard cell pushed against the task context
+# a standard cell pushed against the task context, and another inside it
 task_context = macro("u_task_context").getBBox()
-cell = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("NAND2"))
-cell.setLocation(task_context.xMax() + dbu // 2, task_context.yMin() + 5 * dbu)
+cells = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("NAND2")]
+cells[0].setLocation(task_context.xMax() + dbu // 2, task_context.yMin() + 5 * dbu)
+cells[1].setLocation(task_context.xMin() + 5 * dbu, task_context.yMin() + 10 * dbu)
 
 # the VDD straps moved 3 um east, so each VDD bump covers one and the feed points miss them
 for swire in block.findNet("VDD").getSWires():
