@@ -13,6 +13,7 @@ include flow/views.mk
 include model/model.mk
 include scripts/simulation.mk
 include scripts/layout_checks.mk
+include scripts/formal.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-MODDUP -Irtl \
@@ -31,7 +32,7 @@ function:
 transcript: model-transcript
 	python3 model/check_transcript.py $(firstword $(wildcard build/signoff/function/bench/*workload*.log build/signoff/bench/bench/*workload*.log))
 
-ci: function transcript ci-flow
+ci: function transcript forwarding-proof forwarding-proof-bad ci-flow
 
 # CI's flow stops at global placement.
 ci-flow: global-place

@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=read_hazards",
+      "+test=read_hazards,forwarding",
       "+test=errors",
       "+test=pdus",
       "+test=core_reset",

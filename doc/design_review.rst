@@ -26,7 +26,8 @@ covers it.
        The account check forwards from cycles 4 and 5, the newer first.
      - ``make model`` (check pipeline, spacings 1 to 4), test=read_hazards
        (READs at every spacing the rx port allows, and an over-fetch that
-       must be refused)
+       must be refused), test=forwarding (READs at spacings 2 to 4 behind a
+       READ that waited for an intake write)
    * - Task T belongs to QP 5. A READ with T's valid R_Key arrives on QP 9
        and queues there. T's Response retires T through QP 5's empty list, T
        is reused, and QP 9 later sends the new task's host data.

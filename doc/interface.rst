@@ -993,12 +993,28 @@ count towards the block returns to 0. After the reset the transport engine
 returns its credits only once it has sampled rx_ready high. The block's credit
 count and rx_ready leave reset on the same synchronized reset.
 
-An APB access that is in progress when core_rst_n is asserted, or whose setup
-phase is sampled while core_rst_n is low, ends with apb_pslverr = 1 and has no
-effect. The assertion reaches the APB side through a two-flop synchronizer, so
-an access that the core side had already performed can still complete
-normally, with its effect, on one of the first three apb_clk edges after the
-assertion. It ends without waiting for the core reset to end, and keeps its error
+An APB access whose setup phase is sampled while core_rst_n is low ends with
+apb_pslverr = 1 and has no effect. For an access in progress when core_rst_n
+is asserted, the assertion reaches the APB side through a two-flop
+synchronizer, and the apb_clk edge on which the access ends fixes its outcome.
+Counting the first rising apb_clk edge after the assertion as edge 1:
+
+- An access that ends on edge 1, 2 or 3 completes normally: the core side had
+  performed it before the reset. It has apb_pslverr = 1 only for an unmapped
+  address or a write to a read-only register, and a read returns the value
+  from before the reset. The core reset then returns the register to its
+  reset value.
+- Every other access in progress ends on edge 4 with apb_pslverr = 1, and
+  leaves the registers at their reset values.
+
+This holds when both resets ended at least six apb_clk periods before the
+assertion. After a shorter interval the APB side may not yet have taken in
+the end of the previous reset, and an access in progress can also end with
+apb_pslverr = 1 on an earlier edge. An assertion in the same instant as an
+apb_clk edge can count from either edge. In silicon the synchronizer can take
+one more edge when the assertion falls close to an edge, and an access can
+then also complete normally on edge 4 and end with the error on edge 5. The
+access ends without waiting for the core reset to end, and keeps its error
 when the core reset ends before it does. An access whose setup phase begins
 after core_rst_n has risen is performed normally, also when it starts in the
 first apb_clk cycle after the release. The slave may hold it with wait states
@@ -1036,8 +1052,9 @@ resource, or states that the order is free.
    * - Two READs for one task, any spacing
      - The result equals processing in rx order. The second READ sees the
        first one's account update and is rejected if it would over-fetch.
-       Two-beat READs are at least two cycles apart on rx, and the block gives
-       the same result for spacings of one to four cycles inside its pipeline.
+       Two-beat READs are at least two cycles apart on rx and inside the
+       block, also after a READ waited a cycle for an intake write, and the
+       block gives the same result at every spacing.
    * - Repeat READ after the buffer has been fully read
      - Accepted if checks a to d pass. Served in full again, and the account
        is unchanged.

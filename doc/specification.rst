@@ -127,9 +127,17 @@ NUM_QP, the number of QPs that the responder tracks, is a parameter of iwe
 from 32 to 128. The plan was 64, and the value was fixed after the first
 synthesis at the one whose instance count comes nearest 50,000. Synthesis
 gave 107,188 cells at 64 and 84,409 at 32 (runs r01 and r02), so NUM_QP is
-32, and the block stays above the planned instance count. Throughput does
-not depend on it, because the responder serves one packet per turn whatever
-the number of QPs.
+32. Throughput does not depend on it, because the responder serves one packet
+per turn whatever the number of QPs.
+
+The plan's estimate of about 50,000 instances is corrected to the
+synthesized count at NUM_QP = 32, about 85,000 cells. The estimate did not
+allow for the 14,500 flops and their enable multiplexers, since ASAP7 has no
+enable flop and each held register bit costs an OA211 or AO22 cell. The
+responder's per-QP head state takes about 710 cells a QP, and the PDU
+builder's header and job queues and the command intake's assembly registers
+hold about 3,200 flops together. Placement adds taps and repair buffers,
+about 9% more instances.
 
 
 Memories
@@ -284,13 +292,20 @@ enters the pipeline s cycles after READ A.
    * - 4
      - B reads in cycle 5, after A's write-back.
 
-Two-beat READs are at least two cycles apart on rx. A spacing of one cycle
-arises inside the pipeline when a READ waited for the port. With a third READ
-the cycle 4 stage already holds the sum of both earlier updates, which is why
-the newer match is taken first. A READ that was rejected or has the repeat bit
-set changes nothing and is never forwarded. Two READs of one task at any
-spacing therefore give exactly the account that processing them one after the
-other would give.
+Two-beat READs are at least two cycles apart on rx, and they stay at least
+two cycles apart in the pipeline. A READ issues its check read on its last
+beat, and a READ that waits for the port, behind an intake write or a
+write-back (row s = 3), holds that beat in the rx skid buffer with the next
+READ's first beat behind it, so the next READ's read issues at least two
+cycles after the delayed one. Rows s = 2 to 4 therefore occur, also after a
+READ that waited, and row s = 1 does not occur in the RTL: the check-pipeline
+model (see `Model checking`_) takes an event in one cycle and reaches it, and
+its rule that forwarding takes the newer cycle 4 stage first is kept, but the
+cycle 4 stage never holds a write-back while cycle 3 holds a READ, so that
+forwarding serves no READ. A READ that was rejected or has the repeat bit set
+changes nothing and is never forwarded. Two READs of one task at any spacing
+therefore give exactly the account that processing them one after the other
+would give.
 
 
 Burst account and retire rules
@@ -342,6 +357,31 @@ entry, which costs a queue read during which that QP is not picked.
 The check pipeline admits an rx event only while the events that it holds or
 has in flight are fewer than the free queue entries that the responder
 reports, so an accepted event always finds a place.
+
+
+Segment walker
+--------------
+
+The walker takes one packet at a time, alternating between the PDU builder
+and the responder as `Transmit order`_ describes. For a packet with data it
+reads the task's four segment banks, compares and selects in the next cycle,
+and then walks the packet's data in pieces, each ending at the nearest of 512
+bytes on, the end of its segment and the end of the packet. A walk offers a
+piece to the host read tracker, and in the cycle after the tracker takes it,
+updates its position and length, so it offers a piece every other cycle. The
+tracker takes a piece only while its host_req output register is empty, which
+with host_req_ready high it is again one cycle after the register is loaded.
+The host read requests of one packet therefore leave on host_req every other
+cycle, not on consecutive cycles, while host_req_ready is high, the staging
+has room for each piece's beats and fewer than 16 reads are outstanding.
+
+The walker takes the next packet, when one is offered and the framer has room
+for its frame, in the cycle after the tracker takes the previous packet's last
+piece, so that the new packet's bank read overlaps the last update of the walk
+before. The first host read request of that packet then follows the last
+request of the packet before by three cycles. The framer's queue holds four
+packets besides the one that it sends. An intake write to the segment banks
+delays a packet's bank read by one cycle.
 
 
 Staging, credits and sizing

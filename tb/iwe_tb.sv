@@ -6,8 +6,10 @@ module iwe_tb;
 
   real period_ns;
   string test_name;
+  string test_list;
   int seed;
   real watchdog_ns;
+  real test_start_ns;
   logic ending;
 
   logic core_clk;
@@ -700,6 +702,105 @@ module iwe_tb;
 
   localparam int READ_LATENCY = 9;
 
+  // Host read issue rate (specification, Segment walker): the reads of one
+  // packet are issued every other cycle, and the first read of the next
+  // packet three cycles after the last read of the packet before, while
+  // host_req_ready is high and the tracker and the framer have room. On an
+  // idle block that holds for the reads that fit the empty staging of 64
+  // beats, the tracker's 16 outstanding reads and the framer's queue of four
+  // packets, all of which are issued before the first host data returns.
+  localparam int RATE_STAGING_BEATS = 64;
+  localparam int RATE_OUTSTANDING = 16;
+  localparam int RATE_PACKETS = 4;
+
+  logic request_record = 1'b0;
+  logic [63:0] request_cycles [$];
+  int rate_within_packet;
+  int rate_between_packets;
+
+  always @(posedge core_clk) begin
+    if (request_record && host_req_valid && host_req_ready) begin
+      request_cycles.push_back(core_cycle);
+    end
+  end
+
+  function automatic longint segment_end_of(int t, longint position);
+    longint start;
+    start = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (u_scoreboard.tasks[t].segment_length[b] == 0) begin
+        break;
+      end
+      if (position < start + longint'(u_scoreboard.tasks[t].segment_length[b])) begin
+        return start + longint'(u_scoreboard.tasks[t].segment_length[b]);
+      end
+      start = start + longint'(u_scoreboard.tasks[t].segment_length[b]);
+    end
+    return position + 512;
+  endfunction
+
+  // the spacing of the first reads of an accepted READ on an idle block
+  function automatic void check_issue_rate(int t, longint offset, int length);
+    int mtu;
+    longint position;
+    longint packet_end;
+    longint piece_end;
+    int remaining;
+    int packet_length;
+    int packet;
+    int piece;
+    int beats_before;
+    int expected;
+    int spacing;
+    mtu = mtu_bytes(u_scoreboard.qp_config[int'(u_scoreboard.tasks[t].qp)][2:0]);
+    position = offset;
+    remaining = length;
+    packet = 0;
+    piece = 0;
+    beats_before = 0;
+    while (remaining > 0 && packet < RATE_PACKETS) begin
+      packet_length = remaining < mtu ? remaining : mtu;
+      packet_end = position + longint'(packet_length);
+      while (position < packet_end) begin
+        piece_end = position + 512;
+        if (segment_end_of(t, position) < piece_end) begin
+          piece_end = segment_end_of(t, position);
+        end
+        if (packet_end < piece_end) begin
+          piece_end = packet_end;
+        end
+        // a READ response's data starts at staging lane 0
+        if (beats_before + int'((piece_end - (packet_end - longint'(packet_length)) + 31) / 32) > RATE_STAGING_BEATS
+            || piece >= RATE_OUTSTANDING) begin
+          return;
+        end
+        if (piece >= request_cycles.size()) begin
+          fail($sformatf("READ of %0d bytes at offset %0d issued %0d host reads, expected more", length, offset,
+                         request_cycles.size()));
+          return;
+        end
+        if (piece > 0) begin
+          expected = position == packet_end - longint'(packet_length) ? 3 : 2;
+          spacing = int'(request_cycles[piece] - request_cycles[piece - 1]);
+          if (expected == 2) begin
+            rate_within_packet++;
+          end else begin
+            rate_between_packets++;
+          end
+          if (spacing != expected) begin
+            fail($sformatf("host read %0d of a READ on QP %0d (%0d bytes at offset %0d) came %0d cycles after the one before, expected %0d",
+                           piece, u_scoreboard.tasks[t].qp, length, offset, spacing, expected));
+          end
+        end
+        piece++;
+        position = piece_end;
+      end
+      beats_before += (packet_length + 31) / 32;
+      remaining -= packet_length;
+      packet++;
+    end
+  endfunction
+
   // uncontended READs: idle block, credits held, host_req_ready high
   task automatic latency_case(int t, longint offset, int length, logic repeat_bit);
     int waited;
@@ -707,6 +808,8 @@ module iwe_tb;
     cycles(20);
     latency_start = '1;
     latency_armed = 1'b1;
+    request_cycles.delete();
+    request_record = 1'b1;
     read(t, offset, length, repeat_bit, 0);
     waited = 0;
     while (latency_armed && waited < 200) begin
@@ -728,6 +831,9 @@ module iwe_tb;
     if (latency_last > latency_worst) begin
       latency_worst = latency_last;
     end
+    wait_idle(20000);
+    request_record = 1'b0;
+    check_issue_rate(t, offset, length);
   endtask
 
   task automatic test_latency();
@@ -773,6 +879,11 @@ module iwe_tb;
       set_qp(q, 5, 1'b1);
     end
     $display("FIGURE read_latency_cycles %0d", latency_worst);
+    $display("issue rate checked on %0d host reads within a packet and %0d first reads of a packet",
+             rate_within_packet, rate_between_packets);
+    if (rate_within_packet == 0 || rate_between_packets == 0) begin
+      fail("the READs of the latency test checked no issue rate within or between packets");
+    end
   endtask
 
   // design review: READs of one task at every spacing the rx port allows
@@ -806,8 +917,9 @@ module iwe_tb;
     end
 
     // Three READs in flight: the last must see both earlier updates. A READ
-    // that loses the context port to a write-back waits a cycle, so the next
-    // one can follow it at one cycle and needs the account from stage 4.
+    // that loses the context port to a write-back waits a cycle; the next one
+    // still follows it by two cycles or more, because its first beat waits
+    // behind the held last beat in the rx skid buffer (see test=forwarding).
     for (int first_gap = 0; first_gap < 4; first_gap++) begin
       for (int second_gap = 0; second_gap < 4; second_gap++) begin
         c = make_command(6, 65536, 8192, 8192, 3, 0, 1'b0);
@@ -985,6 +1097,130 @@ module iwe_tb;
     $display("read_hazards: task %0d reused by new command %0d after its last Data-Out, the first three got %0d %0d %0d",
              old_task, reuse_count, early[0], early[1], early[2]);
     wait_idle(20000);
+  endtask
+
+  // Account forwarding behind a READ that waited for the task context port.
+  //
+  // A command for another task arrives so that its intake write takes the
+  // context port in the cycle in which READ A of task t would read it. The
+  // write has priority, and A waits a cycle with its last beat held in the rx
+  // skid buffer. READs B and C (and D) of task t follow at rx gaps of 0 to 3
+  // cycles, which puts B 2, 2, 3 (meets A's write-back and waits a cycle) and
+  // 4 cycles behind A in the check pipeline: the rows of the specification's
+  // account hazard table that the rx port can produce. The scoreboard
+  // processes the READs one after the other, so an account taken from the
+  // wrong place shows as a READ response where a NAK is due, or the reverse.
+  // Other delays make B or C wait for the intake write instead.
+  //
+  // Row s = 1 of the table does not arise: a READ's check read issues on its
+  // last beat, and the next READ's first beat stays behind that beat in the
+  // skid buffer, so two READs issue at least two cycles apart, waiting or not.
+  //
+  // A's wait is seen from outside: without contention its first host request
+  // follows its last rx beat by 9 cycles, after the wait by 10.
+  localparam int FORWARDING_DELAYS = 8;
+
+  logic forwarding_record = 1'b0;
+  logic forwarding_second = 1'b0;
+  logic [63:0] forwarding_read_end;
+  logic [63:0] forwarding_request;
+
+  always @(posedge core_clk) begin
+    if (forwarding_record && forwarding_read_end != '1 && forwarding_request == '1 && host_req_valid) begin
+      forwarding_request <= core_cycle;
+    end
+    if (!core_rst_n) begin
+      forwarding_second <= 1'b0;
+    end else if (rx_valid && rx_ready) begin
+      if (forwarding_second) begin
+        forwarding_second <= 1'b0;
+        if (forwarding_record && forwarding_read_end == '1) begin
+          forwarding_read_end <= core_cycle;
+        end
+      end else if (rx_data[3:0] == 4'd1) begin
+        forwarding_second <= 1'b1;
+      end
+    end
+  end
+
+  task automatic forwarding_case(int delay, int gap, int pattern, output int latency);
+    command_t c;
+    command_t other;
+    int t;
+    int t2;
+
+    // EDTL 4096 and first burst 512, so the account starts at 512
+    c = make_command(6, 4096, 512, 512, 2, 0, 1'b0);
+    command_and_wait(c, t);
+    wait_idle(20000);
+    other = make_command(7, 4096, 0, 4096, 1, 0, 1'b0);
+    forwarding_read_end = '1;
+    forwarding_request = '1;
+    forwarding_record = 1'b1;
+    send_command(other);
+    cycles(delay);
+    if (pattern == 0) begin
+      // A takes the account to 2560. B would pass on a stale account
+      // (512 + 1537) and must be refused. C fills the account to 4096, which
+      // B's refused sum, if it were forwarded, would block.
+      read(t, 512, 2048, 1'b0, 0);
+      read(t, 512, 1537, 1'b0, gap);
+      read(t, 2560, 1536, 1'b0, gap);
+    end else begin
+      // A to 1536 and B to 3072. C would pass on A's account alone
+      // (1536 + 1025) and must be refused on B's. D fills the account to 4096,
+      // which C's refused sum, if it were forwarded, would block.
+      read(t, 512, 1024, 1'b0, 0);
+      read(t, 1536, 1536, 1'b0, gap);
+      read(t, 2048, 1025, 1'b0, gap);
+      read(t, 3072, 1024, 1'b0, gap);
+    end
+    wait_task(other.host_tag, t2);
+    wait_idle(20000);
+    forwarding_record = 1'b0;
+    latency = forwarding_request == '1 ? -1 : int'(forwarding_request - forwarding_read_end);
+
+    // the account written back is full: one more byte is refused, a repeat passes
+    read(t, 512, 1, 1'b0, 0);
+    read(t, 4095, 1, 1'b1, 0);
+    respond(t2, 0);
+    respond(t, 0);
+    wait_idle(20000);
+  endtask
+
+  task automatic test_forwarding();
+    int latency;
+    int waited [4][2];
+    watchdog_ns = 200000.0;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        waited[gap][pattern] = 0;
+      end
+    end
+    for (int delay = 0; delay < FORWARDING_DELAYS; delay++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          forwarding_case(delay, gap, pattern, latency);
+          if (latency == READ_LATENCY + 1) begin
+            waited[gap][pattern]++;
+            $display("forwarding: READ A waited for the intake write (command delay %0d, rx gap %0d, pattern %0d)",
+                     delay, gap, pattern);
+          end else if (latency != READ_LATENCY) begin
+            fail($sformatf("READ A's first host request came %0d cycles after its last rx beat (command delay %0d)",
+                           latency, delay));
+          end
+        end
+      end
+    end
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        if (waited[gap][pattern] == 0) begin
+          fail($sformatf("no command delay made READ A wait for the task context port (rx gap %0d, pattern %0d)", gap,
+                         pattern));
+        end
+      end
+    end
+    check_registers();
   endtask
 
   // every error the block counts
@@ -1554,6 +1790,25 @@ module iwe_tb;
       expect_register(12'h400 + 12'(4 * q), 32'h0000_0105);
     end
 
+    // A core reset at every point of an access's handshake, in steps of 1.3 ns
+    // over nine apb_clk periods, six apb_clk periods or more after the last
+    // reset ended: the access completes normally when it ends on one of the
+    // first three apb_clk edges after the assertion, and otherwise ends with
+    // PSLVERR on the fourth (the scoreboard checks which).
+    for (int k = 0; k < 70; k++) begin
+      q = random_range(0, NUM_QP - 1);
+      #60.0;
+      case (k % 3)
+        0: start_access(1'b1, 12'h400 + 12'(4 * q), {23'd0, 1'b1, 5'd0, 3'(random_range(0, 7))});
+        1: start_access(1'b0, 12'h400 + 12'(4 * q), '0);
+        default: start_access(1'b1, 12'h000, random32());
+      endcase
+      #(1.3 * real'(k));
+      core_reset(core_reset_ns());
+      wait_access();
+      after_core_reset();
+    end
+
     // the first access starts in the first apb_clk cycle after each reset ends
     for (int which = 0; which < 3; which++) begin
       for (int k = 0; k < 4; k++) begin
@@ -1937,6 +2192,8 @@ module iwe_tb;
     ending = 1'b0;
     core_cycle = '0;
     latency_worst = 0;
+    rate_within_packet = 0;
+    rate_between_packets = 0;
     latency_last = -1;
     latency_armed = 1'b0;
     latency_rx_second = 1'b0;
@@ -1952,6 +2209,7 @@ module iwe_tb;
       next_psn[q] = 24'(random32());
     end
     watchdog_ns = 1000000.0;
+    test_start_ns = 0.0;
     $display("bench run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
 
     // both resets at their minimum length to start
@@ -1963,20 +2221,42 @@ module iwe_tb;
     core_rst_n = 1'b1;
     cycles(8);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "read_hazards": test_read_hazards();
-      "errors": test_errors();
-      "pdus": test_pdus();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "resets": test_resets();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test= names one test, or several separated by commas, run in order
+    // (the bench has at most twelve runs)
+    test_list = test_name;
+    while (test_list.len() != 0) begin
+      int comma;
+      string name;
+      comma = -1;
+      for (int k = 0; k < test_list.len() && comma < 0; k++) begin
+        if (test_list[k] == ",") begin
+          comma = k;
+        end
+      end
+      if (comma < 0) begin
+        name = test_list;
+        test_list = "";
+      end else begin
+        name = test_list.substr(0, comma - 1);
+        test_list = test_list.substr(comma + 1, test_list.len() - 1);
+      end
+      test_start_ns = $realtime;
+      case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "read_hazards": test_read_hazards();
+        "forwarding": test_forwarding();
+        "errors": test_errors();
+        "pdus": test_pdus();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "resets": test_resets();
+        "backpressure": test_backpressure();
+        "registers": test_registers();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    end
 
     wait_idle(40000);
     check_registers();
@@ -2005,7 +2285,7 @@ module iwe_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns && !ending) begin
+      if ($realtime - test_start_ns > watchdog_ns && !ending) begin
         ending = 1'b1;
         $display("ERROR watchdog: test %s still running at %0.0f ns", test_name, $realtime);
         $display("BENCH FAIL: watchdog");

@@ -128,9 +128,16 @@ module iwe_tb_scoreboard
   // cycles; a side left out this long is starved.
   localparam int STARVATION_CYCLES = 6000;
 
-  // an APB access completing this many apb_clk edges after a core reset
-  // asserts may still carry the answer from before the reset
+  // An APB access in progress when the core reset asserts (interface
+  // specification, Core reset): the assertion reaches the APB side through a
+  // two-flop synchronizer, so an access that ends on one of the first three
+  // apb_clk edges after the assertion completes normally, and one that has
+  // not ended by then ends on the fourth edge with PSLVERR. This holds when
+  // both resets ended at least six apb_clk periods before the assertion, and
+  // the assertion does not fall on an apb_clk edge; otherwise either outcome
+  // stands.
   localparam int APB_RESET_GRACE = 3;
+  localparam realtime APB_RESET_SETTLED_NS = 60.0;
 
   int errors;
   int qp_count;
@@ -206,6 +213,12 @@ module iwe_tb_scoreboard
   logic apb_core_reset_seen;
   logic apb_started_in_reset;
   int apb_grace_edges;
+  int apb_reset_normal [1:APB_RESET_GRACE];
+  int apb_reset_errors;
+  realtime core_reset_fall_time;
+  realtime reset_release_time;
+  realtime apb_edge_time;
+  logic apb_reset_free;
   int credit_min;
   int credit_max;
   logic credit_window_beats;
@@ -282,6 +295,14 @@ module iwe_tb_scoreboard
     apb_core_reset_seen = 1'b0;
     apb_started_in_reset = 1'b0;
     apb_grace_edges = 0;
+    core_reset_fall_time = -1.0;
+    reset_release_time = 0.0;
+    apb_reset_errors = 0;
+    for (int e = 1; e <= APB_RESET_GRACE; e++) begin
+      apb_reset_normal[e] = 0;
+    end
+    apb_edge_time = -1.0;
+    apb_reset_free = 1'b0;
     tx_beats = 0;
     commands_seen = 0;
     packets_sent = 0;
@@ -1153,14 +1174,22 @@ module iwe_tb_scoreboard
     $display("T RESET");
     armed = 1'b1;
     forget();
+    core_reset_fall_time = $realtime;
     if (apb_active) begin
       apb_core_reset_seen = 1'b1;
       apb_grace_edges = 0;
+      // an apb_clk edge in the same instant may count either way, and a
+      // reset that ended shortly before may still be settling on the APB side
+      apb_reset_free = apb_edge_time == $realtime || $realtime - reset_release_time < APB_RESET_SETTLED_NS;
     end
     #0.001;
     if (!core_rst_n && (cmd_ready || host_rsp_ready || rx_ready || tx_valid || host_req_valid)) begin
       fail("handshake output still high just after core reset asserted");
     end
+  end
+
+  always @(posedge core_rst_n or posedge apb_rst_n) begin
+    reset_release_time = $realtime;
   end
 
   always @(negedge apb_rst_n) begin
@@ -1300,6 +1329,7 @@ module iwe_tb_scoreboard
   endfunction
 
   always @(posedge apb_clk) begin
+    apb_edge_time = $realtime;
     if (armed) begin
       monitor_apb();
     end
@@ -1307,6 +1337,9 @@ module iwe_tb_scoreboard
 
   function automatic void monitor_apb();
     if (apb_active && apb_core_reset_seen) begin
+      if (core_reset_fall_time == $realtime) begin
+        apb_reset_free = 1'b1;
+      end
       apb_grace_edges++;
     end
     if (apb_rst_n && apb_psel && !apb_penable && !apb_active) begin
@@ -1318,6 +1351,7 @@ module iwe_tb_scoreboard
       apb_started_in_reset = !core_rst_n;
       apb_core_reset_seen = !core_rst_n;
       apb_grace_edges = APB_RESET_GRACE + 1;
+      apb_reset_free = 1'b0;
       credit_min = credit_count;
       credit_max = credit_count;
       credit_window_beats = cycle < last_beat_cycle + 64'd8;
@@ -1327,12 +1361,29 @@ module iwe_tb_scoreboard
       logic expect_error;
       apb_active = 1'b0;
       expect_error = !mapped(apb_access_address) || (apb_access_write && read_only(apb_access_address));
-      if (apb_core_reset_seen && !apb_started_in_reset && apb_grace_edges <= APB_RESET_GRACE) begin
-        // answered across the core reset's assertion: either outcome stands
+      if (apb_core_reset_seen && !apb_started_in_reset && apb_reset_free) begin
+        // the assertion fell on an apb_clk edge, which may count either way, or
+        // came before the APB side had settled from the previous reset
+      end else if (apb_core_reset_seen && !apb_started_in_reset && apb_grace_edges <= APB_RESET_GRACE) begin
+        // Ended before the assertion reached the APB side: a normal outcome.
+        // The core reset has since returned the registers to their reset
+        // values, so neither the read data nor the write's effect is checked.
+        if (apb_pslverr != expect_error) begin
+          fail($sformatf("APB %s at %03h ended on apb_clk edge %0d after a core reset asserted with PSLVERR %0d, a normal completion gives %0d",
+                         access_name(apb_access_write), apb_access_address, apb_grace_edges, apb_pslverr, expect_error));
+        end
+        apb_reset_normal[apb_grace_edges]++;
       end else if (apb_core_reset_seen) begin
         if (!apb_pslverr) begin
           fail($sformatf("APB %s at %03h during a core reset completed without PSLVERR",
                          access_name(apb_access_write), apb_access_address));
+        end
+        if (!apb_started_in_reset) begin
+          apb_reset_errors++;
+        end
+        if (!apb_started_in_reset && apb_grace_edges != APB_RESET_GRACE + 1) begin
+          fail($sformatf("APB %s at %03h in progress at a core reset ended on apb_clk edge %0d after the assertion, expected edge %0d",
+                         access_name(apb_access_write), apb_access_address, apb_grace_edges, APB_RESET_GRACE + 1));
         end
       end else if (apb_pslverr != expect_error) begin
         fail($sformatf("APB %s at %03h: PSLVERR %0d, expected %0d", access_name(apb_access_write),
@@ -1352,6 +1403,10 @@ module iwe_tb_scoreboard
 
   // end of run: everything expected has left and nothing else
   function automatic void final_check();
+    if (apb_reset_errors != 0 || apb_reset_normal[1] + apb_reset_normal[2] + apb_reset_normal[3] != 0) begin
+      $display("APB accesses in progress at a core reset: %0d, %0d and %0d completed normally on edges 1, 2 and 3, %0d ended with PSLVERR on edge %0d",
+               apb_reset_normal[1], apb_reset_normal[2], apb_reset_normal[3], apb_reset_errors, APB_RESET_GRACE + 1);
+    end
     if (pdu_queue.size() != 0) begin
       fail($sformatf("%0d PDUs never sent, the first of command %0d", pdu_queue.size(), pdu_queue[0].command_number));
     end
