@@ -263,7 +263,10 @@ requirements, section Requirements, fix it. It is the tightest stage. Each
 bank word carries the segment's end offset beside its start offset, so the
 bytes left in a segment are one difference (end offset less the packet's
 offset), formed in parallel with the offset compares, and no three-operand sum
-follows the bank read. Offsets of 2\ :sup:`32` or more are stored as all
+follows the bank read. The lengths of the later segments, which a walk needs
+when it crosses into one, are formed in the cycle after the select from the
+select's registers, because the first update of a walk comes two cycles after
+its select. Offsets of 2\ :sup:`32` or more are stored as all
 ones. Because the expected data transfer length is below 2\ :sup:`32`, no
 packet offset reaches a saturated start, and a segment whose end saturates
 always holds at least the bytes that remain in the transfer.
@@ -607,44 +610,58 @@ are unchanged.
      - 4
      - 936
 
-Macros are R0 or MY, lie flush with the north edge and face their pin edge
-(west in R0) to a channel of logic. The 84 um macros end about 47 um above the
-south edge, so no other macro is placed below them. The columns follow the
-data flow from the west strip to the transmit pins.
+Macros are R0 or MY and face their pin edge (west in R0) to a channel of
+logic. The 84 um macros and the key tables lie flush with the north edge or
+stacked under one that is. The six register files of the response staging and
+the inbound READ queue stand on the chip's bump columns instead, each centred
+on a column in the span between two rows of bump sites, so that one VDD and
+one VSS site lie 20 um above and below its centre and the M7 straps of both
+nets run over it. No two macros abut: every pair keeps a gap of at least 2 um,
+the width of one halo. The columns follow the data flow from the west strip to
+the transmit pins.
 
 .. list-table:: Columns as placed
    :header-rows: 1
    :widths: 14 44 42
 
    * - x (um)
-     - north edge
-     - below and between
+     - macros
+     - logic
    * - 0 to 20
      - none
      - APB bridge, synchronizers, clock entry, every west pin
-   * - 20 to 115
-     - segment banks as two mirrored pairs, bank 0 (MY) facing bank 1 (R0)
-       across the channel at x 36.7 to 50.7, bank 2 (MY) facing bank 3 (R0)
-       across the channel at x 84.2 to 98.2, banks 1 and 2 back to back
+   * - 20 to 117
+     - segment banks as two mirrored pairs on the north edge, bank 0 (MY)
+       facing bank 1 (R0) across the channel at x 36.7 to 50.7, bank 2 (MY)
+       facing bank 3 (R0) across the channel at x 86.2 to 100.2, banks 1
+       and 2 back to back 2 um apart
      - compare and select in the channels, walker and host read tracker
        below
-   * - 115 to 163
-     - task context (MY) facing the two key table macros stacked (R0) across
-       the channel at x 131.6 to 145.6
+   * - 117 to 167
+     - task context (MY) on the north edge facing the two key table macros
+       (R0) across the channel at x 135.6 to 149.6, the tables stacked from
+       the north edge 2 um apart
      - check pipeline in the channel, intake below
-   * - 163 to 291.6
-     - inbound READ queue, two macros stacked at the east edge (x 282.2 to
-       290.5), pins west
-     - read responder state and scheduler, response staging as two mirrored
-       pairs at y 21.1 to 49.1 (x 177.0 to 238.5), over the tx pins
+   * - 167 to 240
+     - response staging as a square of four register files on the bump
+       columns at x 185.8 (MY) and 225.8 (R0), at y 39.5 to 67.5 and 79.4
+       to 107.4, facing each other across the channel at x 190.0 to 221.6
+     - aligner and framer in the channel and below it, between the host_rsp
+       and tx pins
+   * - 240 to 291.6
+     - inbound READ queue, two register files on the bump column at x 265.8
+       (R0), at y 36.7 to 70.3 and 76.7 to 110.3, pins west
+     - read responder state and scheduler
 
-Every 84 um macro lies flush with the north edge of the core and ends at
-y = 61.8 um. The staging lies east of them and below the READ queue, which
-ends at y = 78.6 um. The south band
-holds the port registers under their pins, the intake under the cmd pins, the
-aligner between the host_rsp pins and the staging, and the framer and credit
-count between the staging and the tx pins. Soft blockages keep the channel
-mouths free of logic, and rows narrower than 14 um beside macros are avoided.
+Every 84 um macro ends at y = 61.8 um. The south band holds the port
+registers under their pins, the intake under the cmd pins, the aligner between
+the host_rsp pins and the staging, and the framer and credit count between the
+staging and the tx pins. The staging's lower pair stands 18 um and its upper
+pair 58 um higher than the row of four that run r10 placed 20 um above the
+south edge, so the aligner's write data and the framer's read data run that
+much further. Soft blockages keep the mouths of the 14 um
+channels free of logic, and rows narrower than 14 um beside macros are
+avoided.
 
 Every wide interface leaves on the south edge, alternating M3 and M5, in the
 neighbours' port order from west to east: cmd, host_req and host_rsp (the host

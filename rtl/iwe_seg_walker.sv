@@ -71,6 +71,7 @@ module iwe_seg_walker
   logic walk_first;
   logic [63:0] walk_address [4];
   logic [31:0] walk_start [4];
+  logic [31:0] walk_end [1:3];
   logic [31:0] upcoming_length [1:3];
   logic [31:0] next_segment_length;
 
@@ -385,6 +386,14 @@ module iwe_seg_walker
 
   assign lane_after_piece = walk_lane + taken_length[4:0];
 
+  // The later segments' lengths are formed in the cycle after the select, from its registers, so
+  // that no subtraction follows the bank read. The first update comes two cycles after the select.
+  always_ff @(posedge clock) begin
+    for (int b = 1; b < 4; b++) begin
+      upcoming_length[b] <= walk_end[b] - walk_start[b];
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (select_valid) begin
       walk_segment <= selected_index;
@@ -399,7 +408,7 @@ module iwe_seg_walker
         walk_start[b] <= bank_word[b].start_offset;
       end
       for (int b = 1; b < 4; b++) begin
-        upcoming_length[b] <= bank_word[b].end_offset - bank_word[b].start_offset;
+        walk_end[b] <= bank_word[b].end_offset;
       end
     end else if (walk_state == WALK_UPDATE) begin
       walk_packet_left <= walk_packet_left - {14'd0, taken_length};
