@@ -142,6 +142,16 @@ modes. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - r13_full
+     - 32
+     - the flow and make signoff, new floorplan, no ECO
+     - -18.5
+     - -193.8
+     - -4.5
+     - 0
+     - 0
+     - 95,260
+     - 22,933
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

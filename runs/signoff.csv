@@ -1,16 +1,16 @@
 name,figure,value
 iwe,bench_read_latency_cycles,9
 iwe,bench_tx_gbps,230.4
-iwe,cell_area_um2,12876.2
+iwe,cell_area_um2,13007.8
 iwe,core_area_um2,41887.8
 iwe,die_area_um2,42830.2
-iwe,excepted_endpoints,33684
+iwe,excepted_endpoints,33546
 iwe,exceptions,17
-iwe,hold_slack_ns,-0.002482
+iwe,hold_slack_ns,-0.004533
 iwe,max_delays_ns,11.111
 iwe,period_ns,1.111
-iwe,power_mw,108.07
-iwe,setup_slack_ns,-0.005407
-iwe,synth_cells,84396
-iwe,timed_endpoints,75963
-iwe,wire_length_um,731833
+iwe,power_mw,108.179
+iwe,setup_slack_ns,-0.018513
+iwe,synth_cells,84975
+iwe,timed_endpoints,75707
+iwe,wire_length_um,743990
