@@ -108,16 +108,19 @@ $(flow_stamps)/grt.sha256: $(flow_platform)/trim.sha256 flow-force
 $(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_stamps)/grt.sha256
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-grt
 
-# detailed route and filler cells
-route: $(flow_results)/5_route.odb
+# detailed route and filler cells, then the ECO stage, which writes the database that the finishing
+# stage reads
+route: $(flow_results)/5_3_fillcell.odb
 
 $(flow_stamps)/route.sha256: $(flow_platform)/trim.sha256 flow-force
 	$(call flow_stamp,flow/config.mk flow/route.mk $(flow_platform)/trim.sha256 \
 		$(addprefix $(FLOW_HOME)/scripts/,detail_route.tcl fillcell.tcl), \
 		$(flow_dont_use))
 
-$(flow_results)/5_route.odb: $(flow_results)/5_1_grt.odb $(flow_stamps)/route.sha256
-	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(flow_results)/5_3_fillcell.odb: $(flow_results)/5_1_grt.odb $(flow_stamps)/route.sha256
+	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-5_2_route do-5_3_fillcell
+
+include flow/eco.mk
 
 # final database, netlist, parasitics and GDS
 finish: $(flow_results)/6_final.gds

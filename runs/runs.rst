@@ -152,6 +152,16 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 95,260
      - 22,933
+   * - r14_eco
+     - 32
+     - ECO stage on a copy of r13, repair estimate
+     - -18.1
+     - -
+     - +3.0
+     - -
+     - -
+     - 95,329
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

@@ -1,0 +1,23 @@
+# timing ECO on the routed and filled database
+# The finishing stage reads the repaired database under the routed stage's name. A last extraction
+# of the result reports its timing and limits at both corners.
+.PHONY: eco
+
+eco: $(flow_results)/5_route.odb
+
+$(flow_stamps)/eco.sha256: $(flow_platform)/trim.sha256 flow-force
+	$(call flow_stamp,flow/config.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/final_names.tcl \
+		flow/flow.sdc constraints/func.sdc $(flow_platform)/trim.sha256 \
+		$(addprefix $(FLOW_HOME)/scripts/,load.tcl read_liberty.tcl util.tcl), \
+		$(flow_dont_use))
+
+# The extraction here gives sign-off's hold slack to the picosecond, so the ECO keeps 3 ps of hold
+# margin where the earlier stages, on estimated parasitics, keep 10. At 10 ps it put 1,179 hold
+# buffers into r10's routed database, and setup there fell from -5.4 to -29.7 ps.
+eco_hold_margin = 3
+
+$(flow_results)/5_route.odb $(flow_results)/5_route.sdc &: $(flow_results)/5_3_fillcell.odb $(flow_stamps)/eco.sha256
+	$(flow_orfs) ECO_DATABASE=5_3_fillcell.odb RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' HOLD_SLACK_MARGIN=$(eco_hold_margin) RUN_SCRIPT=flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco run
+	$(flow_orfs) ECO_DATABASE=5_route.odb RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_check run

@@ -9,106 +9,108 @@ request order per queue pair, until the SCSI Response retires the task. It is
 one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros.
 
-![Routed iwe, run r10 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r10_signoff/routed.png)
+![Routed iwe, run r13 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r13_full/routed.png)
 
-The block is not signed off. One `make signoff` from a clean checkout (run
-r10) builds the flow from the RTL to GDS and the hand-off views, runs the
-sign-off command on both modes at SS, TT and FF, and runs the project's own
-checks. The misses that remain stand in signoff/pending, each with its
-figure.
+The block is not signed off. Run r13 built the flow from the RTL to GDS and
+the hand-off views, ran the sign-off command on both modes at SS, TT and FF,
+and ran the project's own checks. Three misses remain, each in
+signoff/pending with its figure: setup at SS in the segment walker's select
+stage, hold at FF on SRAM write-data pins, and the clock pin slew at TT on one
+gated-clock leaf. The ECO stage that repairs the routed database ran once on
+a copy of r13's database (runs/r14_eco.rst) and is now a stage of the flow
+between detailed routing and finishing, but no `make signoff` has yet run
+with it.
 
-The RTL is frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
+The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Two have been made, both for the setup miss in the walker's
+select stage: the segment banks hold end offsets in place of lengths
+(commit 84c2f41, after r10), and the later segments' lengths come from
+registers a cycle after the select (commit 993a348, after r13).
 
 ## Targets and results
 
-Sign-off figures come from run r10, `make signoff` on a clean checkout of
-commit bcf1ad1, whose RTL is that of commit 0a33467. The reset-path figures
-come from `make reset-paths` on the r10 layout.
+Sign-off figures come from run r13, the flow at commit 4475da5 (RTL of
+commit 84c2f41) and `make signoff` at commit 3610568, in a working build
+folder rather than a clean checkout. Own-check figures come from the same
+run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r10 |
-| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r10 |
-| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r10 |
-| coverage of lines and branches | 90% | 99.8%, 99.5% | r10 |
-| mutants caught (general, control) | 85%, 70% | 86.7% (26 of 30), 100% | r10 |
-| setup WNS, func, SS / TT / FF | met | -5.4 / +148.7 / +198.7 ps | r10 |
-| hold WNS, both modes, SS / TT / FF | met | +1.6 / +3.3 / -2.5 ps | r10 |
-| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 20.4 ps | r10 |
-| clock pin slew at TT | at most 60 ps | 54.9 ps | r10 |
-| reset port to gated handshake output, SS | one core period with the output budget | 133.6 ps slack, worst | r10 own check |
-| static IR drop, VDD / VSS | at most 3% | 5.07% / 6.48% | r10 |
-| power at TT, the workload | a record | 108.1 mW, of which 81.8 mW macros | r10 |
-| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r10 |
-| router markers | none | 1 | r10 |
-| RTL against the final netlist (rtl check) | proved | 2,072 of 14,924 registers differ | r10 |
-| RTL against the synthesized netlist, arrays mapped first | proved | 14,519 of 14,521 proved, 2 on random runs | r11 |
-| slew and capacitance | within Liberty | 50 slew misses at FF, 5 at TT, none at SS | r10 |
-| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r10 own check |
-| no shape above M7, signals on M2 to M7 | none | none | r10 own check |
-| SLVT share | at most 32% of instances | 0.3% of logic cells | r10 own check |
-| scan chains | 16, core chains within 5% | 16, 961 or 962 flops, 0.06% | r10 own check |
-| unknown control outputs after reset | none | none | r10 own check |
-| utilization of the core | 52% at the floorplan | 54.4% routed | r10 own check |
-| instances, NUM_QP = 32 | about 50,000 (estimate) | 84,396 synthesized, 92,892 placed | r10 |
+| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r13 |
+| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r13 |
+| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r13 |
+| coverage of lines and branches | 90% | 99.8%, 99.5% | r13 |
+| mutants caught (general, control) | 85%, 70% | 93.3% (28 of 30), 100% | r13 |
+| stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` |
+| setup WNS, func, SS / TT / FF | met | -18.5 / +185.7 / +248.8 ps | r13 |
+| hold WNS, both modes, SS / TT / FF | met | +18.4 / +11.3 / -4.5 ps | r13 |
+| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 23.7 ps | r13 |
+| clock pin slew at TT | at most 60 ps | 63.1 ps | r13 |
+| reset port to gated handshake output, SS | one core period with the output budget | 156.4 ps slack, worst | r13 own check |
+| static IR drop, VDD / VSS | at most 3% | 2.68% / 2.29% | r13 |
+| power at TT, the workload | a record | 108.2 mW, of which 81.8 mW macros | r13 |
+| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r13 |
+| router markers | none | 0 | r13 |
+| RTL against the final netlist (rtl check) | proved | 45,655 of 45,657 points proved, 2 pass 20,000 random cycles | r13 |
+| slew and capacitance | within Liberty | met | r13 |
+| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r13 own check |
+| no shape above M7, signals on M2 to M7 | none | none | r13 own check |
+| SLVT share | at most 32% of instances | 1.1% of logic cells | r13 own check |
+| scan chains | 16, core chains within 5% | 16, 958 or 959 flops, 0.08% | r13 own check |
+| unknown control outputs after reset | none | none | r13 own check |
+| utilization of the core | 52% at the floorplan | 54.7% routed | r13 own check |
+| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 84,975 synthesized, 95,260 placed | r13 |
 
 Figures that rest on the macros' typical-only views are estimates.
 
 ## Open items
 
-Every miss of r10 stands in signoff/pending with its figure.
+Every miss of r13 stands in signoff/pending with its figure.
 
-- Static IR drop is 5.1% on VDD and 6.5% on VSS against 3%, with a median
-  of about 9 mV (1.3%). The worst drops lie at the four staging register
-  files, which sit together near the south edge, and at the read queues in
-  the north-east corner, far from a bump of the ground net. Each needs its
-  current carried sideways on M6, the one horizontal strap layer, which the
-  20% share limits. The analysis takes 108 mW, and 82 mW of it is macro
-  power: signoff adds the locked macro_mw values (34 mW in all, the
-  requirement's figures) to the macros' own Liberty power (48 mW), while the
-  requirement takes 34 mW for the macros in all (runs/r12_ir_grid.rst). The
-  next steps are floorplan changes, spreading the staging files and moving
-  the read queues off the corner.
-- The rtl check finds 2,072 registers whose next state differs from the RTL.
-  Synthesis renumbers the bits of the header array and widens the read
-  responder's list arrays, so those flops carry other RTL bits' names
-  (runs/r11_synth_names.rst). Mapping the arrays before synthesis proves the
-  synthesized netlist. That change is not yet in the flow and needs a full
-  run.
-- Setup misses by 5.4 ps at SS on three paths from a segment bank's read data
-  to the walker's compare-and-select stage, which has had no margin since the
-  first placement. Hold misses by 2.5 ps at FF on one SRAM write-data pin.
-- 50 pins at FF and 5 at TT exceed the 320 ps slew limit, all on one net that
-  a BUFx24 drives to 126 loads.
-- No ECO stage exists yet. The last timing and slew misses above are what it
-  would repair on the routed database.
-- One M4 spacing marker stays between the wire to u_key_table_0's rd_out[0]
-  and u_key_table_1, because the two key tables abut and that pin lies
-  0.048 um above their shared edge. It needs a gap between them.
-- The block is about 1.9 times the planned instance count, with NUM_QP at its
-  lowest accepted value of 32 (runs/r02_synth_qp32.rst).
-- The mutants check passes at exactly its bar (26 of 30). Of the four
-  survivors, three change the bridge's and the registers' behaviour only
-  inside a reset shorter than the specified minimum or where the interface
-  allows either outcome (an access in flight at a core reset may end with an
-  error or complete), and one delays the walker by a cycle only while it is
-  busy, which no rate or latency target covers. No test from the
-  specification kills them.
-- CI takes about 52 minutes on this machine, against the aim of 20, most of
-  it in timing-driven global placement. A whole `make signoff` takes about
-  4 h 27 min, of which detailed routing is 1 h 38 min.
-- The stage-4 account forwarding is reached only after a READ waited on the
-  task context port, which no bench run forces. The check pipeline model
-  covers it.
+- Setup misses by 18.5 ps at SS on 25 endpoints, from a segment bank's read
+  data to u_seg_walker.walk_segment_left (r10: 5.4 ps on 3). The binding
+  path is the compare of the packet's offset with a segment's start offset,
+  which synthesis maps as a ripple of 14 MAJx2 cells, and placement put that
+  compare 40 um south of the banks' read pins. The end-offset change removed
+  a three-operand sum that was not the binding path. Commit 993a348 takes
+  the later segments' lengths from registers one cycle after the select,
+  which removes a subtraction that the change had put behind the bank read.
+  It passed the bench but has not run through the flow (runs/r13_full.rst).
+  The ECO stage cannot repair this stage (runs/r14_eco.rst).
+- Hold misses by 4.5 ps at FF on 18 SRAM write-data pins fed from the
+  intake. The flow's last hold repair runs at global routing on estimated
+  parasitics. On a copy of r13's database the ECO stage repaired them with
+  19 buffers, to +3.0 ps by its own estimate before rerouting
+  (runs/r14_eco.rst). Sign-off has not been run on an ECO result.
+- Four clock pins of one gated-clock leaf in the read responder reach 63.1 ps
+  of slew at TT against 60 ps. Their BUFx12 drives 19 sinks spread over
+  28 um by 21 um south of the READ queue's new column. r10 had 54.9 ps.
+- The locked [power] macro_mw values are added by signoff to the macros'
+  own Liberty power, so the static drop analysis takes 81.8 mW of macro power
+  where the requirement takes 34 mW for the macros in all. The analysis is
+  therefore the harder case, and r13 passes under it.
+- The mutants check catches 28 of 30. Mutant 11 arms the register side before
+  its synchronizer has refilled, which shows only with a core reset shorter
+  than the specified 80 ns minimum. Mutant 19 leaves the bridge's core-reset
+  synchronizer output without reset, which a two-copy k-induction of the
+  bridge proves equivalent, because the bridge's reset always spans two
+  apb_clk edges. No test from the specification kills either.
+- The stage-4 account forwarding is never reached by a READ, because two
+  READs always issue at least two cycles apart in the key check.
+  `make forwarding-proof` proves it, and test=forwarding forces the wait
+  that was thought to reach it. Branch coverage counted that branch as hit
+  only because its condition does not test that stage 3 holds a READ.
+- CI now stops at global placement. Its time on a fresh clone has not been
+  measured since the change; r10's CI, which ran the whole placement, took
+  about 52 minutes. A whole `make signoff` takes about four and a half hours.
 
 ## Tools
 
 The project needs the machine's installed `signoff` command, which is the
 sign-off of this block, and OpenROAD-flow-scripts with OpenROAD and Yosys
 (`$FLOW_HOME`), KLayout with its Python module, Verilator, Icarus Verilog,
-Python 3 and the ASAP7 platform of the flow. `make model` also needs rumur
+SymbiYosys with Yices, Python 3 and the ASAP7 platform of the flow. `make model` also needs rumur
 (Debian package `rumur`), which it does not install. Only SIGNOFF PASS from
 `signoff run signoff/iwe.toml` signs the block off.
 
@@ -116,19 +118,22 @@ Python 3 and the ASAP7 platform of the flow. `make model` also needs rumur
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, design, bench, coverage and mutants checks, the
-reference model on the workload run's transcript, the flow through
-placement, the early sign-off run on the placed database and the floorplan
-check (with its expected failure on a broken copy).
+reference model on the workload run's transcript, the forwarding proof with
+its false claim, the flow through global placement, and the early sign-off
+run and the floorplan check (with its expected failure on a broken copy) on
+the globally placed database. Before legalization the floorplan check does
+not judge the macro halos, and says so.
 
 | command | what it does |
 |---|---|
-| `make bench` | the twelve bench runs on the RTL |
+| `make bench` | the twelve bench runs on the RTL; a run may name several tests, as `+test=read_hazards,forwarding` does |
+| `make forwarding-proof` | the k-induction proof that no READ meets the stage-4 account forwarding, and `forwarding-proof-bad`, its false stage-5 claim |
 | `make model` | the two Murphi models, each under five minutes |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; about 4 h 27 min from a clean checkout on eight threads (r10) |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make check-floorplan` | the placed design against the floorplan and scan targets, among them the register files on the bump columns and a gap of 2 um between every pair of macros |
 | `make early` | `signoff run --early` on the placed database |
 
 The own checks cover what the sign-off command does not measure.
@@ -167,3 +172,4 @@ corner.
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each deciding run |
 | tests/cases/ | inputs that the project's own checks use, broken copies among them |
+| tests/formal/ | the forwarding proof's claims and its free-data RAM model |
