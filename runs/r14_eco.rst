@@ -62,6 +62,10 @@ On r10's database the same stage with the flow's 10 ps hold margin inserted
 host_rsp_valid path whose port input had gained a chain of hold buffers.
 That is why the stage keeps 3 ps.
 
+Detailed routing was still clearing its last 3 markers, about an hour after
+the stage began, when this record was written. So the routed result, its
+re-extracted timing and the time of the whole stage are not yet known.
+
 The stage is included in flow/flow.mk, after detailed routing and before the
 finishing stage, and writes 5_route.odb, which the finishing stage and
 sign-off read. It has not yet run inside ``make signoff``, and the
