@@ -46,7 +46,7 @@ shorten enough, so that stage needs its fix in synthesis or placement
 
    * - figure
      - before (r13)
-     - after the repair, estimated
+     - after the repair, its own estimate
    * - setup WNS, SS
      - -18.5 ps
      - -18.1 ps
@@ -62,9 +62,37 @@ On r10's database the same stage with the flow's 10 ps hold margin inserted
 host_rsp_valid path whose port input had gained a chain of hold buffers.
 That is why the stage keeps 3 ps.
 
-Detailed routing was still clearing its last 3 markers, about an hour after
-the stage began, when this record was written. So the routed result, its
-re-extracted timing and the time of the whole stage are not yet known.
+Detailed routing ended with no marker, and the whole stage took 74 minutes
+on eight threads. The last extraction gives:
+
+.. code-block:: text
+
+   worst slack max -14.23
+   worst slack min -2.24
+   u_seg_walker.u_segment_bank_1.gen_256x128.u_ram/wd_in[93] (fakeram_256x128)  293.78  291.54   -2.24 (VIOLATED)
+   slew violations 0
+   capacitance violations 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - after the ECO, re-extracted
+   * - setup WNS, SS
+     - -18.5 ps
+     - -14.2 ps
+   * - hold WNS, FF
+     - -4.5 ps
+     - -2.2 ps
+   * - router markers
+     - 0
+     - 0
+
+Hold does not close in one round. The repair judged its 19 buffers on the
+old wires, and the rerouted wires of the SRAM write-data nets came out up to
+5 ps faster than that. A second round, or a margin that covers the reroute,
+is the next step.
 
 The stage is included in flow/flow.mk, after detailed routing and before the
 finishing stage, and writes 5_route.odb, which the finishing stage and

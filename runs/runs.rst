@@ -154,12 +154,12 @@ modes. A dash marks a figure that the stage does not give.
      - 22,933
    * - r14_eco
      - 32
-     - ECO stage on a copy of r13, repair estimate
-     - -18.1
+     - ECO stage on a copy of r13, re-extracted
+     - -14.2
      - -
-     - +3.0
+     - -2.2
      - -
-     - -
+     - 0
      - 95,329
      - -
 

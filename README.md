@@ -80,9 +80,11 @@ Every miss of r13 stands in signoff/pending with its figure.
   The ECO stage cannot repair this stage (runs/r14_eco.rst).
 - Hold misses by 4.5 ps at FF on 18 SRAM write-data pins fed from the
   intake. The flow's last hold repair runs at global routing on estimated
-  parasitics. On a copy of r13's database the ECO stage repaired them with
-  19 buffers, to +3.0 ps by its own estimate before rerouting
-  (runs/r14_eco.rst). Sign-off has not been run on an ECO result.
+  parasitics. On a copy of r13's database one round of the ECO stage took
+  hold to -2.2 ps and setup to -14.2 ps, re-extracted, with no router
+  marker (runs/r14_eco.rst). The rerouted write-data wires came out faster
+  than the repair had judged, so one round does not close hold. Sign-off
+  has not been run on an ECO result.
 - Four clock pins of one gated-clock leaf in the read responder reach 63.1 ps
   of slew at TT against 60 ps. Their BUFx12 drives 19 sinks spread over
   28 um by 21 um south of the READ queue's new column. r10 had 54.9 ps.
