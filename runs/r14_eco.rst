@@ -90,9 +90,9 @@ on eight threads. The last extraction gives:
      - 0
 
 Hold does not close in one round. The repair judged its 19 buffers on the
-old wires, and the rerouted wires of the SRAM write-data nets came out up to
-5 ps faster than that. A second round, or a margin that covers the reroute,
-is the next step.
+old wires and expected +3.0 ps. After the reroute, the worst hold endpoint,
+an SRAM write-data pin, reads 5.3 ps less than that. A second round, or a
+margin that covers the reroute, is the next step.
 
 The stage is included in flow/flow.mk, after detailed routing and before the
 finishing stage, and writes 5_route.odb, which the finishing stage and

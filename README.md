@@ -82,8 +82,8 @@ Every miss of r13 stands in signoff/pending with its figure.
   intake. The flow's last hold repair runs at global routing on estimated
   parasitics. On a copy of r13's database one round of the ECO stage took
   hold to -2.2 ps and setup to -14.2 ps, re-extracted, with no router
-  marker (runs/r14_eco.rst). The rerouted write-data wires came out faster
-  than the repair had judged, so one round does not close hold. Sign-off
+  marker (runs/r14_eco.rst). After the reroute the worst write-data pin read
+  5.3 ps less than the repair had judged, so one round does not close hold. Sign-off
   has not been run on an ECO result.
 - Four clock pins of one gated-clock leaf in the read responder reach 63.1 ps
   of slew at TT against 60 ps. Their BUFx12 drives 19 sinks spread over
