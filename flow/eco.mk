@@ -12,8 +12,8 @@ $(flow_stamps)/eco.sha256: $(flow_platform)/trim.sha256 flow-force
 		$(flow_dont_use))
 
 # The extraction here gives sign-off's hold slack to the picosecond, so the ECO keeps 3 ps of hold
-# margin where the earlier stages, on estimated parasitics, keep 10. At 10 ps it put 1,179 hold
-# buffers into r10's routed database, and setup there fell from -5.4 to -29.7 ps.
+# margin where the earlier stages, on estimated parasitics, keep 10. At 10 ps it put over 1,000
+# hold buffers into r10's routed database, against 129 at 3 ps.
 eco_hold_margin = 3
 
 $(flow_results)/5_route.odb $(flow_results)/5_route.sdc &: $(flow_results)/5_3_fillcell.odb $(flow_stamps)/eco.sha256

@@ -57,10 +57,16 @@ shorten enough, so that stage needs its fix in synthesis or placement
      - 0
      - 0
 
-On r10's database the same stage with the flow's 10 ps hold margin inserted
-1,179 hold buffers, and after routing setup fell from -5.4 to -29.7 ps on a
-host_rsp_valid path whose port input had gained a chain of hold buffers.
-That is why the stage keeps 3 ps.
+On a copy of r10's database, an earlier version of the stage fell from -5.4
+to -29.7 ps of setup after routing. A net that the repair changed lost its
+extracted parasitics and was timed without its wire, so a new BUFx24 on the
+126-load net drove 103 fF that the repair never saw. The committed stage
+loads the global-route estimate first and reads the extracted parasitics over
+it, so changed nets keep an estimate. With that version and 3 ps of hold
+margin, r10's copy ended at -3.5 ps of setup at SS on 2 walker endpoints and
++3.0 ps of hold at FF in sign-off (slack, electrical and routing groups only),
+with no slew miss and no new router marker. With a 10 ps margin the repair
+added over 1,000 hold buffers against 129, which is why the stage keeps 3 ps.
 
 Detailed routing ended with no marker, and the whole stage took 74 minutes
 on eight threads. The last extraction gives:
