@@ -6,9 +6,12 @@
     "rtl/iwe_apb_bridge.sv",
     "rtl/iwe_byte_aligner.sv",
     "rtl/iwe_clock_gate.sv",
+    "rtl/iwe_carry_step.sv",
     "rtl/iwe_cmd_intake.sv",
     "rtl/iwe_host_tracker.sv",
     "rtl/iwe_key_check.sv",
+    "rtl/iwe_offset_compare.sv",
+    "rtl/iwe_offset_subtract.sv",
     "rtl/iwe_pdu_builder.sv",
     "rtl/iwe_ram_1rw.sv",
     "rtl/iwe_ram_2p.sv",

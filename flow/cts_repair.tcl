@@ -94,6 +94,71 @@ foreach buffer [lreverse $apb_buffers] {
 }
 puts "cts_repair: [llength $apb_buffers] apb_clk buffers placed at their loads, $split leaves split"
 
+# crowded leaves
+# The tree builder gives the gated clock of each read responder head eight leaves whatever the
+# head's size, so some leaves took up to 20 registers over 37 um, and r13 reached 63 ps of clock
+# slew at the typical corner against 60 ps. A leaf of more than 12 registers is cut in two across
+# its longer side, and each half is driven by a buffer at its middle.
+set crowded_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            if {[string match BUF* $master]} {
+                set driver [$iterm getInst]
+            }
+        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend registers [list $x $y $iterm]
+        }
+    }
+    if {$driver ne "" && [llength $registers] > 12} {
+        lappend crowded_leaves [list $driver $registers]
+    }
+}
+
+proc middle {registers} {
+    set x 0
+    set y 0
+    foreach register $registers {
+        incr x [lindex $register 0]
+        incr y [lindex $register 1]
+    }
+    return [list [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+}
+
+set crowded 0
+foreach leaf $crowded_leaves {
+    lassign $leaf buffer registers
+    set xs [lmap register $registers {lindex $register 0}]
+    set ys [lmap register $registers {lindex $register 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set registers [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $registers]
+    set half [expr {[llength $registers] / 2}]
+    set kept [lrange $registers 0 [expr {$half - 1}]]
+    set moved [lrange $registers $half end]
+
+    set sibling [odb::dbInst_create $block [$buffer getMaster] "clkbuf_leaf_split_$crowded"]
+    set net [odb::dbNet_create $block "clknet_leaf_split_$crowded"]
+    incr crowded
+    $net setSigType CLOCK
+    $sibling setLocation {*}[middle $moved]
+    $sibling setPlacementStatus PLACED
+    [$sibling findITerm A] connect [[$buffer findITerm A] getNet]
+    [$sibling findITerm Y] connect $net
+    foreach register $moved {
+        [lindex $register 2] connect $net
+    }
+    $buffer setLocation {*}[middle $kept]
+}
+puts "cts_repair: $crowded leaves of more than 12 registers split"
+
 # SRAM clock buffers
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from two levels above the
 # register leaf nearest to it. An SRAM clock pin (25 fF) on a leaf net made it the slowest sink of

@@ -15,9 +15,11 @@ $(flow_stamps)/eco.sha256: $(flow_platform)/trim.sha256 flow-force
 # margin where the earlier stages, on estimated parasitics, keep 10. At 10 ps it put over 1,000
 # hold buffers into r10's routed database, against 129 at 3 ps.
 eco_hold_margin = 3
+eco_macro_hold_margin = 5
 
 $(flow_results)/5_route.odb $(flow_results)/5_route.sdc &: $(flow_results)/5_3_fillcell.odb $(flow_stamps)/eco.sha256
 	$(flow_orfs) ECO_DATABASE=5_3_fillcell.odb RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' HOLD_SLACK_MARGIN=$(eco_hold_margin) RUN_SCRIPT=flow/eco.tcl \
+	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' HOLD_SLACK_MARGIN=$(eco_hold_margin) \
+		ECO_MACRO_HOLD_MARGIN=$(eco_macro_hold_margin) RUN_SCRIPT=flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco run
 	$(flow_orfs) ECO_DATABASE=5_route.odb RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_check run

@@ -8,6 +8,30 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# macro hold margin
+# In r14 the reroute of the repair's own nets took up to 5.3 ps of hold from SRAM write-data pins
+# that the repair had left 3 ps clear. The macros' clock pins therefore ask for more hold margin
+# here. An uncertainty set on a pin replaces the clock's at that pin, so both values are restated.
+set constraints [read [open constraints/func.sdc]]
+if {![regexp {set_clock_uncertainty -setup (\S+)} $constraints -> setup_uncertainty]
+        || ![regexp {set_clock_uncertainty -hold (\S+)} $constraints -> hold_uncertainty]} {
+    error "no clock uncertainty found in constraints/func.sdc"
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend macro_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+}
+set_clock_uncertainty -setup $setup_uncertainty [get_pins $macro_clock_pins]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_MACRO_HOLD_MARGIN)}] [get_pins $macro_clock_pins]
+puts "eco: [llength $macro_clock_pins] macro clock pins with $::env(ECO_MACRO_HOLD_MARGIN) ps more hold margin"
+
 # parasitics
 # A net that repair changes loses its extracted parasitics, and timed with no wire at all it looks
 # fast and hides setup misses. The global-route estimate therefore lies under the SPEF, and each

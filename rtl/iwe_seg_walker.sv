@@ -55,6 +55,8 @@ module iwe_seg_walker
   logic [23:0] select_length;
   logic select_pdu;
 
+  logic [3:0] offset_reached;
+  logic [3:1] start_ordered;
   logic [3:0] segment_hit;
   logic [3:0] segment_selected;
   logic [1:0] selected_index;
@@ -100,41 +102,6 @@ module iwe_seg_walker
     end_position = {5'd0, lane} + length;
     beats_touched = end_position[9:5] + {4'd0, end_position[4:0] != 5'd0};
     return beats_touched - {4'd0, lane_open};
-  endfunction
-
-  // a >= b as a tree of two-bit steps
-  // Synthesis sees no delay on the bank outputs and would otherwise build
-  // this compare as a carry chain, which does not fit behind the bank read.
-  function automatic logic at_least(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] greater;
-    logic [31:0] equal;
-    logic [15:0] greater_2;
-    logic [15:0] equal_2;
-    logic [7:0] greater_4;
-    logic [7:0] equal_4;
-    logic [3:0] greater_8;
-    logic [3:0] equal_8;
-    logic [1:0] greater_16;
-    logic [1:0] equal_16;
-    greater = a & ~b;
-    equal = ~(a ^ b);
-    for (int i = 0; i < 16; i++) begin
-      greater_2[i] = greater[2*i+1] | (equal[2*i+1] & greater[2*i]);
-      equal_2[i] = equal[2*i+1] & equal[2*i];
-    end
-    for (int i = 0; i < 8; i++) begin
-      greater_4[i] = greater_2[2*i+1] | (equal_2[2*i+1] & greater_2[2*i]);
-      equal_4[i] = equal_2[2*i+1] & equal_2[2*i];
-    end
-    for (int i = 0; i < 4; i++) begin
-      greater_8[i] = greater_4[2*i+1] | (equal_4[2*i+1] & greater_4[2*i]);
-      equal_8[i] = equal_4[2*i+1] & equal_4[2*i];
-    end
-    for (int i = 0; i < 2; i++) begin
-      greater_16[i] = greater_8[2*i+1] | (equal_8[2*i+1] & greater_8[2*i]);
-      equal_16[i] = equal_8[2*i+1] & equal_8[2*i];
-    end
-    return greater_16[1] | (equal_16[1] & greater_16[0]) | (equal_16[1] & equal_16[0]);
   endfunction
 
   // packet arbitration, alternating when both sides have work
@@ -274,17 +241,42 @@ module iwe_seg_walker
   // The intake stores each segment's end offset beside its start, so the
   // bytes left in every segment take one two-operand difference in parallel
   // with the compares. Offsets of 4 GiB or more are stored as all ones, and
-  // a segment that starts there lies beyond any offset.
+  // a segment that starts there lies beyond any offset. The compares and
+  // differences are built from kept carry steps, because synthesis sees no
+  // delay on the bank outputs and would otherwise fold them into carry
+  // chains, which do not fit behind the bank read.
+  for (genvar b = 0; b < 4; b++) begin : gen_bank_word
+    assign bank_word[b] = bank_read_data[b];
+
+    iwe_offset_compare u_offset_reached (
+      .a        (select_offset),
+      .b        (bank_word[b].start_offset),
+      .at_least (offset_reached[b])
+    );
+
+    iwe_offset_subtract u_segment_left (
+      .a          (bank_word[b].end_offset),
+      .b          (select_offset),
+      .difference (segment_left[b])
+    );
+  end
+
+  for (genvar b = 1; b < 4; b++) begin : gen_bank_order
+    iwe_offset_compare u_start_order (
+      .a        (bank_word[b].start_offset),
+      .b        (bank_word[b-1].start_offset),
+      .at_least (start_ordered[b])
+    );
+  end
+
   always_comb begin
     logic ordered;
     ordered = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      bank_word[b] = bank_read_data[b];
       if (b > 0) begin
-        ordered = ordered & at_least(bank_word[b].start_offset, bank_word[b-1].start_offset);
+        ordered = ordered & start_ordered[b];
       end
-      segment_hit[b] = ordered & (bank_word[b].end_offset != bank_word[b].start_offset) & at_least(select_offset, bank_word[b].start_offset);
-      segment_left[b] = bank_word[b].end_offset - select_offset;
+      segment_hit[b] = ordered & (bank_word[b].end_offset != bank_word[b].start_offset) & offset_reached[b];
     end
   end
 
