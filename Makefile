@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
 
 # --record after a run that moves the main figures, to renew runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -7,7 +7,7 @@ flow_platform = $(flow_build)/platform/asap7_m7
 flow_kit = $(FLOW_HOME)/platforms/asap7
 flow_stamps = $(flow_results)/stamps
 flow_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-flow_threads = 8
+flow_threads = 12
 
 # The platform's own list of cells to leave out is repeated here, because a list on make's command
 # line replaces it. DFFHQx4 has no scan twin. Flops stay LVT, and synthesis maps to LVT alone so
