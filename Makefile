@@ -47,7 +47,7 @@ signoff: finish views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift scan-shift-bad four-state four-state-bad layout-checks layout-checks-bad reset-paths reset-paths-bad
+own-checks: scan-shift scan-shift-bad four-state four-state-bad layout-checks layout-checks-bad reset-paths reset-paths-bad views-bad
 
 clean:
 	rm -rf build/iwe build/signoff build/model

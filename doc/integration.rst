@@ -116,6 +116,13 @@ north in the order of the table.
 
 The coordinates are pin centres. The abstract holds the exact shapes.
 
+A neighbour reaches a south pin from below the outline on the pin's own layer,
+M3 or M5, with a vertical wire on that layer's track. Because the layers
+alternate, a neighbour's bus arrives on both layers, each bit on the layer of
+its pin, at a pitch of about 0.48 um on each layer. The top must keep the
+channel south of the block free of other M3 and M5 wires over the span of
+the pins. West pins are reached the same way on M4, with horizontal wires.
+
 
 Clocks
 ------
@@ -217,9 +224,58 @@ which gives every site two straps of its own net. This is the placement for
 which the static IR drop was analysed. A placement off this rule can leave a
 site with one strap of its net or none.
 
+.. list-table:: Bump sites over the block, in block coordinates
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - y (um)
+     - x 25.8
+     - x 65.8
+     - x 105.8
+     - x 145.8
+     - x 185.8
+     - x 225.8
+     - x 265.8
+   * - 113.44
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 73.44
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 33.44
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The static IR analysis feeds each site's straps at points 0.5 um apart over
+the 12 um of its pad, and flow/bump_sources.py writes those points from the
+database. A top that places the block elsewhere on the grid must analyse the
+drop again.
+
 The block is held to a static drop of at most 3% per rail at TT, measured
 from the M7 feed points. It is the block's share of the chip's budget, so the
-top's own drop from the bumps adds to it.
+top's own drop from the bumps adds to it. The worst drop of each rail and its
+place are listed in `Figures of the layout`_.
+
+The straps take a share of the M6 and M7 tracks over the block, given in
+`Figures of the layout`_, and the top must leave them and the block's own
+signal wires on M7 alone. The top may route on M7 only in the gaps that the
+abstract leaves open between the strap pairs, and must not add straps of its
+own over the block, because the analysed drop rests on the grid as drawn.
 
 
 Scan
@@ -250,7 +306,32 @@ chain in shift order from scan_in.
      - chain ends, 4 ns outside the block in each direction at the 10 ns
        shift clock
 
-The tester holds core_rst_n and apb_rst_n still while it shifts. The shift
+.. list-table:: Test port values in each mode
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - core_clk 1.111 ns, apb_clk 10 ns
+   * - scan shift
+     - 1
+     - 1
+     - both 10 ns
+   * - scan capture
+     - 1
+     - 0
+     - both 10 ns
+
+Capture has no constraints of its own. Its register-to-register paths are
+those of the functional mode at a tenth of the core clock's rate, and the
+resets are held still during it as during shift. The chain lengths of the
+layout are listed in `Figures of the layout`_. The tester holds core_rst_n
+and apb_rst_n still while it shifts. The shift
 mode is timed with constraints/shift.sdc on the netlist and parasitics,
 because the Liberty models hold the functional mode only.
 
@@ -263,9 +344,25 @@ database, build/iwe/6_final.odb. The variable views_database selects another
 database, and views_folder another folder. Only the final database has a GDS
 beside it, and one before detailed routing gives no SPEF and has its models
 built on the placement estimate of the wires, so the target fails there
-after the other views are written (``make -k views``). The target fails
-unless every view is present and not empty and the three Liberty files read
-back.
+after the other views are written (``make -k views``). The target then
+holds the views to the database and fails on any difference.
+
+- The abstract's size equals the database's outline, which starts at the
+  origin.
+- The abstract and the database have the same pins, each signal pin with the
+  same shapes on the same layers, and each supply on the same layers.
+- No shape of the abstract lies above M7.
+- The netlist's ports have as many bits as the database has signal pins.
+- Each Liberty file reads back with every pin of the abstract, at its
+  corner's voltage and temperature.
+- In a session of its own for each corner, the earliest and latest insertion
+  of each clock at each edge that the model carries equals, within 1 ps, the
+  earliest and latest arrival at the clocked pins of the routed tree, timed
+  with the written SDC and SPEF and without derates.
+
+``make views-bad`` runs the same checks on a copy with apb_clk's pin moved one
+track in the abstract, and on a slow model whose latest core_clk insertion is
+5 ps late, and passes only when both fail.
 
 .. list-table::
    :header-rows: 1

@@ -386,6 +386,16 @@ request of the packet before by three cycles. The framer's queue holds four
 packets besides the one that it sends. An intake write to the segment banks
 delays a packet's bank read by one cycle.
 
+The compare of the packet's offset with each segment's start, the order of the
+four starts and the bytes left in each segment are formed in the cycle after
+the bank read. Each is a tree of carry steps (iwe_carry_step), the usual prefix
+combine of a generate and a propagate pair. The compares use a binary
+tree of 31 steps and the differences a Sklansky prefix of 80 steps, so that
+each result is five steps deep behind the bank outputs. Synthesis keeps every
+step as a module of its own, because the mapper sees no delay on the bank
+outputs and would otherwise fold a tree into a ripple of majority gates,
+14 deep in run r13.
+
 
 Staging, credits and sizing
 ---------------------------
@@ -578,12 +588,32 @@ macros/, with this outline: a die of 291.6 um by 146.88 um
 (42,830 um\ :sup:`2`) and a core of 289.44 um by 144.72 um. A later RTL
 change needs a reason from a report, a review or a failing test.
 
-One change has been made since the freeze. Run r10's sign-off report gave
--5.4 ps of setup at SS on three endpoints of the segment walker's select stage
-(segment bank read data to walk_segment_left), which had had no margin since
-run r04. The segment banks now hold end offsets in place of lengths, as
-`READ service pipeline`_ describes. The pipeline's stages and its latency
-are unchanged.
+Three changes have been made since the freeze, all for the segment walker's
+select stage (segment bank read data to walk_segment_left), which had had no
+setup margin since run r04. The pipeline's stages and its latency are
+unchanged by each.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - commit
+     - reason
+     - change
+   * - 84c2f41
+     - run r10's sign-off report, -5.4 ps of setup at SS on three endpoints
+     - the segment banks hold end offsets in place of lengths, as
+       `READ service pipeline`_ describes
+   * - 993a348
+     - run r13's placement, -124.8 ps on a subtraction that the first change
+       put behind the bank read
+     - the later segments' lengths are formed from the select's registers a
+       cycle after the select
+   * - ac48a23
+     - run r13's sign-off report, -18.5 ps of setup at SS on 25 endpoints,
+       and -74.6 ps on the synthesized netlist
+     - the compares and differences after the bank read are prefix trees of
+       kept carry steps, as `Segment walker`_ describes
 
 .. list-table:: Macro sizes
    :header-rows: 1
@@ -773,6 +803,11 @@ BUFx12 cells with the wires estimated on M5, in leaf clusters of at most 12
 sinks within 30 um. apb_clk serves only the west strip. Clock gates (an ICG
 behind iwe_clock_gate, test enable on scan_en) gate each QP's head state and
 each idle wide pipeline stage. Flops and the clock tree use LVT cells.
+
+The tree builder gives the gated clock of each read responder head eight
+leaves whatever the head's size, and some of those took up to 20 registers
+over 37 um. After the tree is built, every leaf of more than 12 registers is
+cut in two across its longer side, and each half gets a BUFx12 at its middle.
 
 The SRAM clock pins are kept out of the tree builder, which would otherwise
 give them a tree of their own. After the tree is built, each SRAM gets a

@@ -18,13 +18,35 @@ $(views_env) $(1) $(views_openroad) $(2) > $(views_folder)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(views_folder)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: views
+.PHONY: views views-bad
 
 views: $(addprefix $(views_folder)/,iwe.gds iwe.lef iwe.v iwe.sdc iwe_ss.spef iwe_ff.spef iwe_ss.lib iwe_ff.lib iwe_tt.lib) \
-		flow/views_check.tcl
-	VIEWS_FOLDER=$(views_folder) sta -no_splash -exit flow/views_check.tcl > $(views_folder)/logs/check.log 2>&1 \
-		|| { cat $(views_folder)/logs/check.log; exit 1; }
-	cat $(views_folder)/logs/check.log
+		flow/views_check.tcl flow/views_insertion.tcl
+	$(call views_run,VIEWS_FOLDER=$(views_folder),flow/views_check.tcl,check)
+	cat $(views_folder)/logs/check.log | grep -v '^\[INFO'
+	$(foreach corner,ss ff tt,$(call views_insertion,$(corner)))
+
+# $(call views_insertion,corner): the model's clock insertion against the routed tree's
+define views_insertion
+$(call views_run,VIEWS_CORNER=$(1) VIEWS_SPEF=$(if $(views_routed),$(views_folder)/iwe_$(subst tt,ss,$(1)).spef) \
+	VIEWS_SDC=$(views_folder)/iwe.sdc VIEWS_LIBERTY=$(views_folder)/iwe_$(1).lib,flow/views_insertion.tcl,insertion_$(1))
+grep '^iwe_\|^insertion' $(views_folder)/logs/insertion_$(1).log
+
+endef
+
+# The check must fail on a copy with apb_clk's pin moved one track in the abstract, and the
+# insertion check on a slow model whose latest core_clk insertion is 5 ps late.
+views_bad = $(views_folder)/bad
+
+views-bad: views flow/views_break.py
+	rm -rf $(views_bad) && mkdir -p $(views_bad)/logs
+	for name in iwe.gds iwe.v iwe.sdc iwe_ss.spef iwe_ff.spef iwe_ff.lib iwe_tt.lib; do ln -s ../$$name $(views_bad)/$$name; done
+	python3 flow/views_break.py --views $(views_folder) --output $(views_bad)
+	! $(views_env) VIEWS_FOLDER=$(views_bad) $(views_openroad) flow/views_check.tcl > $(views_bad)/logs/check.log 2>&1
+	grep 'apb_clk is .* in iwe.lef and .* in the database' $(views_bad)/logs/check.log
+	! $(views_env) VIEWS_CORNER=ss VIEWS_SPEF=$(if $(views_routed),$(views_folder)/iwe_ss.spef) VIEWS_SDC=$(views_folder)/iwe.sdc \
+		VIEWS_LIBERTY=$(views_bad)/iwe_ss.lib $(views_openroad) flow/views_insertion.tcl > $(views_bad)/logs/insertion.log 2>&1
+	grep 'iwe_ss.lib gives core_clk .* and the tree' $(views_bad)/logs/insertion.log
 
 # layout, as the finishing stage streamed it out
 $(views_folder)/iwe.gds: $(basename $(views_database)).gds
