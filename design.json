@@ -73,7 +73,7 @@
       "+test=latency",
       "+test=read_hazards,forwarding",
       "+test=errors",
-      "+test=pdus",
+      "+test=pdus,large_segments",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets",

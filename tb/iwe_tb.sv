@@ -1532,6 +1532,227 @@ module iwe_tb;
     check_registers();
   endtask
 
+  // Segments of 16 MiB and more. The walker takes the bytes left in a segment
+  // as the segment's end offset less the packet's offset (specification, READ
+  // service pipeline), so the READs below put packets in a lower 16 MiB block
+  // than their segment's end and let them end at it or run across it, and
+  // start packets 256 MiB, 1 GiB and 2 GiB short of the end.
+  int large_crossing [4];
+  int large_ending [4];
+  int large_distant [4];
+
+  // a READ inside the transfer, counted by the segment its packets start in
+  function automatic void large_read(int t, longint offset, longint length);
+    longint packet;
+    longint packet_end;
+    longint segment_end;
+    longint read_end;
+    int mtu;
+    int b;
+    read_end = offset + length;
+    if (offset < longint'(u_scoreboard.tasks[t].unsolicited) || length <= 0
+        || read_end > longint'(u_scoreboard.tasks[t].edtl)) begin
+      return;
+    end
+    mtu = mtu_bytes(u_scoreboard.qp_config[int'(u_scoreboard.tasks[t].qp)][2:0]);
+    packet = offset;
+    while (packet < read_end) begin
+      packet_end = packet + longint'(mtu) < read_end ? packet + longint'(mtu) : read_end;
+      b = 0;
+      segment_end = longint'(u_scoreboard.tasks[t].segment_length[0]);
+      while (packet >= segment_end && b < 3) begin
+        b++;
+        segment_end += longint'(u_scoreboard.tasks[t].segment_length[b]);
+      end
+      if ((packet >> 24) != (segment_end >> 24) && packet_end == segment_end) begin
+        large_ending[b]++;
+      end else if ((packet >> 24) != (segment_end >> 24) && packet_end > segment_end) begin
+        large_crossing[b]++;
+      end else if (segment_end - packet >= 64'h4000_0000) begin
+        large_distant[b]++;
+      end
+      packet = packet_end;
+    end
+    read(t, offset, int'(length), 1'b0, 0);
+  endfunction
+
+  function automatic void large_reads_around(int t, longint segment_start, longint segment_end, logic last);
+    longint mtu;
+    longint block;
+    longint small_block;
+    longint offset;
+    longint length;
+    longint distance;
+    mtu = longint'(mtu_bytes(u_scoreboard.qp_config[int'(u_scoreboard.tasks[t].qp)][2:0]));
+    block = (segment_end >> 24) << 24;
+    small_block = (segment_end >> 16) << 16;
+    for (int shape = 0; shape < 16; shape++) begin
+      offset = segment_end;
+      length = 0;
+      case (shape)
+        // ending at the segment's end
+        0: begin
+          offset = segment_end - mtu;
+          length = mtu;
+        end
+        1: begin
+          offset = segment_end - 3 * mtu + 17;
+          length = 3 * mtu - 17;
+        end
+
+        // across the end, from the 16 MiB or 64 KiB block below it
+        2: if (segment_end - block < 2 * mtu) begin
+          offset = block - 1;
+          length = segment_end - block + 2;
+        end
+        3: if (small_block != block && segment_end - small_block < 2 * mtu) begin
+          offset = small_block - 1;
+          length = segment_end - small_block + 2;
+        end
+        4: if (segment_end - block < mtu / 2) begin
+          offset = block - mtu / 2 - 2 * mtu;
+          length = segment_end + 300 - offset;
+        end
+        5: begin
+          offset = segment_end - 1;
+          length = mtu + 1;
+        end
+        6: begin
+          offset = segment_end - 2 * mtu + 3;
+          length = 4 * mtu - 3;
+        end
+
+        // one 64 KiB block and one 16 MiB block past the segment's start
+        7: begin
+          offset = segment_start + 64'h1_0123;
+          length = 700;
+        end
+        8: begin
+          offset = segment_start + 64'h100_0077;
+          length = 700;
+        end
+
+        // one packet 256 MiB, 1 GiB or 2 GiB and a little more short of the end
+        9, 10, 11, 12, 13, 14: begin
+          distance = shape < 11 ? 64'h1000_0000 : (shape < 13 ? 64'h4000_0000 : 64'h8000_0000);
+          offset = segment_end - distance - (shape % 2 == 1 ? 16 : mtu / 2);
+          length = mtu;
+        end
+
+        // the transfer's last bytes, which stop short of a saturated end
+        default: if (last) begin
+          offset = longint'(u_scoreboard.tasks[t].edtl) - mtu - 5;
+          length = mtu + 5;
+        end
+      endcase
+      large_read(t, offset, length);
+    end
+  endfunction
+
+  task automatic test_large_segments();
+    command_t c;
+    int t;
+    int mtu_code;
+    longint first_burst;
+    longint segment_end [4];
+    longint edtl;
+    longint start;
+    watchdog_ns = 400000.0;
+    for (int b = 0; b < 4; b++) begin
+      large_crossing[b] = 0;
+      large_ending[b] = 0;
+      large_distant[b] = 0;
+    end
+    for (int k = 0; k < 9; k++) begin
+      first_burst = 0;
+      case (k)
+        // 16 MiB blocks below 256 MiB, with unsolicited data in segment 0
+        0: begin
+          mtu_code = 5;
+          first_burst = 4096;
+          edtl = 64'h0C00_0100;
+          segment_end = '{64'h0200_0040, 64'h0500_0000, 64'h0B00_07C1, 64'h0C00_0100};
+        end
+
+        // 256 MiB and 1 GiB, the last segment longer than the transfer
+        1: begin
+          mtu_code = 3;
+          edtl = 64'h5A00_0000;
+          segment_end = '{64'h1000_0100, 64'h3700_0000, 64'h4000_01F0, 64'h5A00_1000};
+        end
+
+        // 2 GiB and 3 GiB, the last segment ending at the largest EDTL
+        2: begin
+          mtu_code = 0;
+          edtl = 64'hFFFF_FFFF;
+          segment_end = '{64'h8000_0000, 64'h8100_0400, 64'hC000_0040, 64'hFFFF_FFFF};
+        end
+
+        // the last segment's end saturates
+        3: begin
+          mtu_code = 1;
+          edtl = 64'hFFFF_F000;
+          segment_end = '{64'h2100_0010, 64'h6F00_007F, 64'hEC00_0000, 64'h1_0000_0100};
+        end
+
+        // a short segment across a 16 MiB boundary, so one packet crosses two ends
+        4: begin
+          mtu_code = 4;
+          edtl = 64'h0A00_0000;
+          segment_end = '{64'h02FF_FC00, 64'h0300_07B8, 64'h0900_0010, 64'h0A00_0000};
+        end
+
+        // each segment in turn longer than 2 GiB, some ends just past a 64 KiB boundary
+        5: begin
+          mtu_code = 5;
+          edtl = 64'hC123_0040;
+          segment_end = '{64'h8200_0040, 64'h8234_0020, 64'h8300_0000, 64'hC123_0040};
+        end
+        6: begin
+          mtu_code = 2;
+          edtl = 64'hC204_0010;
+          segment_end = '{64'h0001_0000, 64'h8202_0020, 64'h8203_0000, 64'hC204_0010};
+        end
+        7: begin
+          mtu_code = 5;
+          edtl = 64'hF000_0000;
+          segment_end = '{64'h0080_0000, 64'h0100_0800, 64'h8300_0040, 64'hF000_0000};
+        end
+        default: begin
+          mtu_code = 4;
+          edtl = 64'h8300_0040;
+          segment_end = '{64'h0080_0000, 64'h0100_0800, 64'h0200_0000, 64'h8300_0040};
+        end
+      endcase
+      c = make_command(20 + k, edtl, first_burst, 2048, 4, 0, 1'b0);
+      c.tagged_base[63] = 1'b0;
+      start = 0;
+      for (int b = 0; b < 4; b++) begin
+        c.segment_length[b] = 32'(segment_end[b] - start);
+        start = segment_end[b];
+      end
+      set_qp(20 + k, mtu_code, 1'b1);
+      command_and_wait(c, t);
+      start = 0;
+      for (int b = 0; b < 4; b++) begin
+        large_reads_around(t, start, segment_end[b], b == 3);
+        start = segment_end[b];
+      end
+      respond(t, 0);
+      wait_idle(40000);
+      set_qp(20 + k, 5, 1'b1);
+    end
+    $display("large_segments: packets by segment, from a lower 16 MiB block to the end %0d %0d %0d %0d, across it %0d %0d %0d, 1 GiB or more short of it %0d %0d %0d %0d",
+             large_ending[0], large_ending[1], large_ending[2], large_ending[3], large_crossing[0], large_crossing[1],
+             large_crossing[2], large_distant[0], large_distant[1], large_distant[2], large_distant[3]);
+    for (int b = 0; b < 4; b++) begin
+      if (large_ending[b] == 0 || (b < 3 && large_crossing[b] == 0) || large_distant[b] == 0) begin
+        fail($sformatf("large_segments left a case untried in segment %0d", b));
+      end
+    end
+    check_registers();
+  endtask
+
   // core reset in mid-traffic and at each point of a command
   task automatic mixed_traffic(int length);
     traffic_defaults();
@@ -2248,6 +2469,7 @@ module iwe_tb;
         "forwarding": test_forwarding();
         "errors": test_errors();
         "pdus": test_pdus();
+        "large_segments": test_large_segments();
         "core_reset": test_core_reset();
         "apb_reset": test_apb_reset();
         "resets": test_resets();
