@@ -498,7 +498,8 @@ Figures of the layout
 
 These figures change with each run of the layout, and each names the run it
 comes from. The insertion delays are those of the models, from the clock port
-to the earliest and the latest clocked pin inside, at nominal delay.
+to the earliest and the latest clocked pin inside, at nominal delay, and the
+views check holds them to the routed tree.
 
 .. list-table::
    :header-rows: 1
@@ -507,33 +508,4 @@ to the earliest and the latest clocked pin inside, at nominal delay.
    * - figure
      - value
      - run
-   * - core_clk insertion delay at SS
-     - 270.0 to 329.8 ps
-     - r09_route
-   * - core_clk insertion delay at FF
-     - 172.9 to 216.2 ps
-     - r09_route
-   * - core_clk insertion delay at TT
-     - 208.4 to 257.4 ps
-     - r09_route
-   * - apb_clk insertion delay at SS
-     - 113.0 to 184.9 ps
-     - r09_route
-   * - apb_clk insertion delay at FF
-     - 74.5 to 131.6 ps
-     - r09_route
-   * - apb_clk insertion delay at TT
-     - 88.8 to 151.9 ps
-     - r09_route
-   * - cell area in the models, standard cells and macros
-     - 22,539 um\ :sup:`2`
-     - r09_route
-   * - instances in the netlist, the 13 macros included
-     - 93,070
-     - r09_route
-   * - flops in each of scan chains 0 to 14
-     - 961 or 962
-     - r09_route
-   * - flops in scan chain 15
-     - 75
-     - r09_route
+@FIGURES@

@@ -65,6 +65,11 @@ foreach net [$block getNets] {
 }
 
 # repair
+# The ECO holds the routed design to the sign-off limits only. In r15 the flow's own fanout limit
+# of 32 put a buffer on the walker's 33-load select net, which cost the host read address 18 ps
+# of setup after the reroute, so that limit is lifted here and the stage's slew and capacitance
+# margins are 0 (flow/eco.mk).
+set_max_fanout 100000 [current_design]
 repair_design_helper
 repair_timing_helper
 report_worst_slack -max
