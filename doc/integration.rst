@@ -508,4 +508,57 @@ views check holds them to the routed tree.
    * - figure
      - value
      - run
-@FIGURES@
+   * - core_clk insertion delay at SS
+     - 268.4 to 340.1 ps
+     - r15_release
+   * - core_clk insertion delay at FF
+     - 172.4 to 225.6 ps
+     - r15_release
+   * - core_clk insertion delay at TT
+     - 208.2 to 267.0 ps
+     - r15_release
+   * - apb_clk insertion delay at SS
+     - 107.0 to 180.2 ps
+     - r15_release
+   * - apb_clk insertion delay at FF
+     - 70.0 to 126.4 ps
+     - r15_release
+   * - apb_clk insertion delay at TT
+     - 83.8 to 146.5 ps
+     - r15_release
+   * - core_clk port registers from their mean arrival, SS / TT / FF
+     - 23.7 / 21.1 / 19.6 ps
+     - r15_release
+   * - mean core_clk arrival at the registers, SS / TT / FF
+     - 331.5 / 250.4 / 205.1 ps
+     - r15_release
+   * - power at TT on the workload
+     - 108.3 mW
+     - r15_release
+   * - of which the macros, as analysed
+     - 81.8 mW
+     - r15_release
+   * - of which the logic and clock tree
+     - 26.5 mW
+     - r15_release
+   * - worst static drop on VDD
+     - 2.66% (18.6 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
+     - r15_release
+   * - worst static drop on VSS
+     - 2.40% (16.8 mV) at (179.1, 100.4) um, 2.6 um from u_pdu_builder.u_staging_1
+     - r15_release
+   * - M6 and M7 tracks under the straps
+     - 18.7% / 21.9%
+     - r15_release
+   * - cell area in the models, standard cells and macros
+     - 22,940 um\ :sup:`2`
+     - r15_release
+   * - placed instances, the 13 macros included
+     - 97,853
+     - r15_release
+   * - flops in each of scan chains 0 to 14
+     - 964 or 965
+     - r15_release
+   * - flops in scan chain 15
+     - 75
+     - r15_release

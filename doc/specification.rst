@@ -839,6 +839,63 @@ SLVT cells enter only through timing repair, and stay at or below 32% of the
 instances, measured by the project's own script.
 
 
+Layout as built
+---------------
+
+Run r15 built the layout from the RTL of commit 615d916. Its main figures
+against the targets of the sections above are these. The margin is the
+target less the figure, so a negative margin is a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - target
+     - r15
+     - margin
+   * - utilization of the core
+     - 52% at the floorplan
+     - 55.7% routed, taps included
+     - a record
+   * - static drop, VDD / VSS, at TT
+     - 3%
+     - 2.66% / 2.40%
+     - 0.34 / 0.60 points
+   * - M6 / M7 tracks under the straps
+     - 20% / 25%
+     - 18.7% / 21.9%
+     - 1.3 / 3.1 points
+   * - core_clk insertion at SS, earliest to latest pin
+     - none
+     - 268.4 to 340.1 ps
+     - none
+   * - core_clk port registers from their mean arrival, SS
+     - 30 ps
+     - 23.7 ps
+     - 6.3 ps
+   * - clock pin slew at TT
+     - 60 ps
+     - 66.7 ps
+     - -6.7 ps
+   * - setup WNS at SS
+     - 0
+     - -6.9 ps
+     - -6.9 ps
+   * - hold WNS at FF
+     - 0
+     - +2.1 ps
+     - 2.1 ps
+   * - flops in scan chains 0 to 14, spread
+     - 5%
+     - 964 or 965, 0.1%
+     - 4.9 points
+   * - SLVT share of the logic cells
+     - 32%
+     - 0.5%
+     - 31.5 points
+
+
 Model checking
 --------------
 

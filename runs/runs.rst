@@ -162,6 +162,16 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 95,329
      - -
+   * - r15_release
+     - 32
+     - make signoff from a fresh clone, ECO inside
+     - -6.9
+     - -19.0
+     - +2.1
+     - 0
+     - 0
+     - 97,853
+     - 23,151
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
