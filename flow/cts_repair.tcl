@@ -94,16 +94,15 @@ foreach buffer [lreverse $apb_buffers] {
 }
 puts "cts_repair: [llength $apb_buffers] apb_clk buffers placed at their loads, $split leaves split"
 
-# crowded leaves
+# crowded and spread leaves
 # The tree builder gives the gated clock of each read responder head eight leaves whatever the
 # head's size, so some leaves took up to 20 registers over 37 um, and r13 reached 63 ps of clock
-# slew at the typical corner against 60 ps. A leaf of more than 12 registers is cut in two across
-# its longer side, and each half is driven by a buffer at its middle.
-set crowded_leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
+# slew at the typical corner against 60 ps. In r15 a leaf of 12 registers spread over 34 um by
+# 26 um beside the staging column reached 66.7 ps with 24 ps at its driver, so there the leaf wire
+# and not the load set the slew. A leaf of more than 12 registers, or whose registers span more
+# than 45 um in width and height together, is cut in two across its longer side, each half is
+# driven by a buffer at its middle, and the halves are checked again.
+proc leaf_sinks {net} {
     set driver ""
     set registers {}
     foreach iterm [$net getITerms] {
@@ -112,14 +111,22 @@ foreach net [$block getNets] {
             if {[string match BUF* $master]} {
                 set driver [$iterm getInst]
             }
-        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+            continue
+        }
+        if {[string match *DFF* $master] || [string match SDF* $master]} {
             lassign [$iterm getAvgXY] found x y
             lappend registers [list $x $y $iterm]
         }
     }
-    if {$driver ne "" && [llength $registers] > 12} {
-        lappend crowded_leaves [list $driver $registers]
-    }
+    return [list $driver $registers]
+}
+
+proc spread {registers} {
+    set xs [lmap register $registers {lindex $register 0}]
+    set ys [lmap register $registers {lindex $register 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list $width $height]
 }
 
 proc middle {registers} {
@@ -132,13 +139,27 @@ proc middle {registers} {
     return [list [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
 }
 
+set leaf_span_limit [expr {45 * [$block getDbUnitsPerMicron]}]
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend leaves $net
+    }
+}
+
 set crowded 0
-foreach leaf $crowded_leaves {
-    lassign $leaf buffer registers
-    set xs [lmap register $registers {lindex $register 0}]
-    set ys [lmap register $registers {lindex $register 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+while {[llength $leaves] > 0} {
+    set leaf [lindex $leaves 0]
+    set leaves [lrange $leaves 1 end]
+    lassign [leaf_sinks $leaf] buffer registers
+    if {$buffer eq "" || [llength $registers] < 2} {
+        continue
+    }
+    lassign [spread $registers] width height
+    if {[llength $registers] <= 12 && $width + $height <= $leaf_span_limit} {
+        continue
+    }
+
     set registers [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $registers]
     set half [expr {[llength $registers] / 2}]
     set kept [lrange $registers 0 [expr {$half - 1}]]
@@ -156,8 +177,9 @@ foreach leaf $crowded_leaves {
         [lindex $register 2] connect $net
     }
     $buffer setLocation {*}[middle $kept]
+    lappend leaves $leaf $net
 }
-puts "cts_repair: $crowded leaves of more than 12 registers split"
+puts "cts_repair: $crowded crowded or spread leaves split"
 
 # SRAM clock buffers
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from two levels above the
