@@ -32,7 +32,7 @@ function:
 transcript: model-transcript
 	python3 model/check_transcript.py $(firstword $(wildcard build/signoff/function/bench/*workload*.log build/signoff/bench/bench/*workload*.log))
 
-ci: function transcript forwarding-proof forwarding-proof-bad ci-flow
+ci: function transcript forwarding-proof forwarding-proof-bad core-reset-sync-proof core-reset-sync-proof-bad ci-flow
 
 # CI's flow stops at global placement.
 ci-flow: global-place
