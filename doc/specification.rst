@@ -806,8 +806,11 @@ each idle wide pipeline stage. Flops and the clock tree use LVT cells.
 
 The tree builder gives the gated clock of each read responder head eight
 leaves whatever the head's size, and some of those took up to 20 registers
-over 37 um. After the tree is built, every leaf of more than 12 registers is
-cut in two across its longer side, and each half gets a BUFx12 at its middle.
+over 37 um. Others kept 12 registers but spread them around the staging
+column, where the leaf wire alone set the slew. After the tree is built,
+every leaf of more than 12 registers, or whose registers span more than
+45 um in width and height together, is cut in two across its longer side.
+Each half gets a BUFx12 at its middle, and the halves are checked again.
 
 The SRAM clock pins are kept out of the tree builder, which would otherwise
 give them a tree of their own. After the tree is built, each SRAM gets a

@@ -42,6 +42,7 @@ the macros' typical-only timing views are estimates at SS and FF.
 | mutants caught (general, control) | 85%, 70% | 90% (27 of 30), 100% | r15 | 615d916 |
 | mutants caught with test=large_segments (general) | 85% | 93.3% (28 of 30) | function run | 41eaa9e |
 | stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` | 3610568 |
+| mutant 22 changes no qualified bridge output | proved | proved by k-induction, the one-stage synchronizer fails | `make core-reset-sync-proof` | ded64e6 |
 | setup WNS, func, SS / TT / FF | met | -6.9 / +203.9 / +267.3 ps | r15 | 615d916 |
 | hold WNS, both modes, SS / TT / FF | met | +14.2 / +8.2 / +2.1 ps | r15 | 615d916 |
 | core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 23.7 ps | r15 | 615d916 |
@@ -109,10 +110,20 @@ under Release 1.0 gives their causes.
   therefore the harder case, and r15 passes under it.
 - Mutant 11 arms the register side before its synchronizer has refilled,
   which shows only with a core reset shorter than the specified 80 ns minimum.
-  Mutant 22 leaves the bridge's core-reset synchronizer output without reset,
-  which a two-copy k-induction of the bridge, run outside the repository and
-  not committed, found equivalent. No test from the specification kills
-  either.
+  No test from the specification kills it.
+- Mutant 22 leaves the bridge's core reset synchronizer output without
+  reset. `make core-reset-sync-proof` proves that it changes none of the
+  bridge's outputs while their qualifiers are high. It is not equivalent on
+  every output in every cycle. When the APB reset is asserted with a transfer
+  pending and the settle count full, and the core reset has not yet passed
+  the synchronizer, the original sees the core in reset in that first cycle
+  and aborts, which loads apb_prdata with 0. The mutant still sees the core
+  running and launches or finishes the transfer, loading the request fields
+  or apb_prdata. The same edge resets apb_pready and request in both, and the
+  next launch or finish reloads the fields at the edge on which the qualifier
+  rises. The interface leaves apb_prdata undefined while apb_pready is low,
+  and the core side samples the request fields only while request is high,
+  so no bench that follows the specification can see the difference.
 - In each of the walker's four end-offset subtractions the five carry steps
   of bit 31 feed nothing, since the difference uses the carries into bits 0
   to 30 only. Synthesis keeps them as modules, and a mutant in them cannot be
@@ -139,8 +150,8 @@ SIGNOFF PASS from `signoff run signoff/iwe.toml` signs the block off.
 
 The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`: the lock, design, bench, coverage and mutants checks, the
-reference model on the workload run's transcript, the forwarding proof with
-its false claim, the flow through global placement, and the early sign-off
+reference model on the workload run's transcript, the forwarding proof and
+the bridge's core reset proof, each with its false claim, the flow through global placement, and the early sign-off
 run and the floorplan check (with its expected failure on a broken copy) on
 the globally placed database. Before legalization the floorplan check does
 not judge the macro halos, and says so.
@@ -152,6 +163,7 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 |---|---|
 | `make bench` | the twelve bench runs on the RTL; a run may name several tests, as `+test=read_hazards,forwarding` does |
 | `make forwarding-proof` | the k-induction proof that no READ meets the stage-4 account forwarding, and `forwarding-proof-bad`, its false stage-5 claim |
+| `make core-reset-sync-proof` | the k-induction proof that the APB bridge with its core reset synchronizer's output left without reset (mutant 22) changes no output that the interface defines, and `core-reset-sync-proof-bad`, the same claim on a one-stage synchronizer |
 | `make model` | the two Murphi models, each under five minutes |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
@@ -197,4 +209,4 @@ corner.
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each deciding run |
 | tests/cases/ | inputs that the project's own checks use, broken copies among them |
-| tests/formal/ | the forwarding proof's claims and its free-data RAM model |
+| tests/formal/ | the forwarding proof's claims and its free-data RAM model, and the bridge's core reset miter |
