@@ -133,9 +133,9 @@ under Release 1.0 gives their causes.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI stops at global placement and now runs on 12 threads. Its time on a
-  fresh clone was not measured in this release; r10's CI, which ran the whole
-  placement, took about 52 minutes.
+- CI stops at global placement and runs on 12 threads. It took 2,661 s
+  (44 min) on the last landing's CI, against an aim of 20 minutes. In r15,
+  synthesis, the floorplan and global placement took 35 minutes on 12 threads.
 
 ## Tools
 
