@@ -509,56 +509,56 @@ views check holds them to the routed tree.
      - value
      - run
    * - core_clk insertion delay at SS
-     - 268.4 to 340.1 ps
-     - r15_release
+     - 268.2 to 340.0 ps
+     - r16_closing
    * - core_clk insertion delay at FF
-     - 172.4 to 225.6 ps
-     - r15_release
+     - 174.2 to 225.5 ps
+     - r16_closing
    * - core_clk insertion delay at TT
-     - 208.2 to 267.0 ps
-     - r15_release
+     - 208.6 to 267.0 ps
+     - r16_closing
    * - apb_clk insertion delay at SS
-     - 107.0 to 180.2 ps
-     - r15_release
+     - 110.2 to 189.7 ps
+     - r16_closing
    * - apb_clk insertion delay at FF
-     - 70.0 to 126.4 ps
-     - r15_release
+     - 71.2 to 136.4 ps
+     - r16_closing
    * - apb_clk insertion delay at TT
-     - 83.8 to 146.5 ps
-     - r15_release
+     - 85.6 to 156.5 ps
+     - r16_closing
    * - core_clk port registers from their mean arrival, SS / TT / FF
-     - 23.7 / 21.1 / 19.6 ps
-     - r15_release
+     - 24.9 / 21.8 / 20.3 ps
+     - r16_closing
    * - mean core_clk arrival at the registers, SS / TT / FF
-     - 331.5 / 250.4 / 205.1 ps
-     - r15_release
+     - 333.5 / 251.9 / 206.2 ps
+     - r16_closing
    * - power at TT on the workload
      - 108.3 mW
-     - r15_release
+     - r16_closing
    * - of which the macros, as analysed
      - 81.8 mW
-     - r15_release
+     - r16_closing
    * - of which the logic and clock tree
      - 26.5 mW
-     - r15_release
+     - r16_closing
    * - worst static drop on VDD
      - 2.66% (18.6 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
-     - r15_release
+     - r16_closing
    * - worst static drop on VSS
      - 2.40% (16.8 mV) at (179.1, 100.4) um, 2.6 um from u_pdu_builder.u_staging_1
-     - r15_release
+     - r16_closing
    * - M6 and M7 tracks under the straps
      - 18.7% / 21.9%
-     - r15_release
+     - r16_closing
    * - cell area in the models, standard cells and macros
-     - 22,940 um\ :sup:`2`
-     - r15_release
+     - 22,944 um\ :sup:`2`
+     - r16_closing
    * - placed instances, the 13 macros included
-     - 97,853
-     - r15_release
+     - 97,658
+     - r16_closing
    * - flops in each of scan chains 0 to 14
      - 964 or 965
-     - r15_release
+     - r16_closing
    * - flops in scan chain 15
      - 75
-     - r15_release
+     - r16_closing

@@ -845,7 +845,7 @@ instances, measured by the project's own script.
 Layout as built
 ---------------
 
-Run r15 built the layout from the RTL of commit 615d916. Its main figures
+Run r16 built the layout from the RTL of commit 54aa0e4. Its main figures
 against the targets of the sections above are these. The margin is the
 target less the figure, so a negative margin is a miss.
 
@@ -855,7 +855,7 @@ target less the figure, so a negative margin is a miss.
 
    * - figure
      - target
-     - r15
+     - r16
      - margin
    * - utilization of the core
      - 52% at the floorplan
@@ -871,24 +871,24 @@ target less the figure, so a negative margin is a miss.
      - 1.3 / 3.1 points
    * - core_clk insertion at SS, earliest to latest pin
      - none
-     - 268.4 to 340.1 ps
+     - 268.2 to 340.0 ps
      - none
    * - core_clk port registers from their mean arrival, SS
      - 30 ps
-     - 23.7 ps
-     - 6.3 ps
+     - 24.9 ps
+     - 5.1 ps
    * - clock pin slew at TT
      - 60 ps
-     - 66.7 ps
-     - -6.7 ps
+     - 47.9 ps
+     - 12.1 ps
    * - setup WNS at SS
      - 0
-     - -6.9 ps
-     - -6.9 ps
+     - +12.3 ps
+     - 12.3 ps
    * - hold WNS at FF
      - 0
-     - +2.1 ps
-     - 2.1 ps
+     - +2.9 ps
+     - 2.9 ps
    * - flops in scan chains 0 to 14, spread
      - 5%
      - 964 or 965, 0.1%

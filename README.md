@@ -10,14 +10,13 @@ one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros,
 on a die of 291.6 um by 146.88 um.
 
-![Routed iwe, release run r15 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r15_release/routed_small.png)
+![Routed iwe, closing run r16 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r16_closing/routed_small.png)
 
-The block is not signed off. Release 1.0 is commit 615d916, built and judged
-by run r15, `make signoff` from a fresh clone with an empty build folder. The
-sign-off verdict of r15 is SIGNOFF FAIL, and `signoff run signoff/iwe.toml
---release` on r15's results gives SIGNOFF FAIL (27 passed; slack and clocks failed on the two open rows, which a release run does not allow). Two rows stay open, each in
-signoff/pending with its figure and cause: setup at SS on seven host read
-address endpoints, and the clock pin slew at TT on one gated-clock leaf.
+The block is signed off. Run r16, `make signoff` from a fresh clone of
+commit 54aa0e4 with an empty build folder, gives SIGNOFF PASS on both modes
+at SS, TT and FF with an empty pending list, and every own check passes
+(runs/r16_closing.rst). Release 1.0, commit 615d916 and run r15, is kept
+below for its record. It was not signed off.
 
 The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review or a
@@ -29,45 +28,63 @@ of kept carry steps (commit ac48a23).
 
 ## Targets and results
 
-Every figure comes from the release run r15, `make signoff` from a fresh clone
-of commit 615d916, unless the table names another run. Figures that rest on
+Every figure comes from the closing run r16, `make signoff` from a fresh
+clone of commit 54aa0e4, unless the table names another run. Figures that rest on
 the macros' typical-only timing views are estimates at SS and FF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r15 | 615d916 |
-| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r15 | 615d916 |
-| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r15 | 615d916 |
-| coverage of lines and branches | 90% | 99.8%, 99.5% | r15 | 615d916 |
-| mutants caught (general, control) | 85%, 70% | 90% (27 of 30), 100% | r15 | 615d916 |
-| mutants caught with test=large_segments (general) | 85% | 93.3% (28 of 30) | function run | 41eaa9e |
+| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r16 | 54aa0e4 |
+| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r16 | 54aa0e4 |
+| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r16 | 54aa0e4 |
+| coverage of lines and branches | 90% | 99.8%, 99.5% | r16 | 54aa0e4 |
+| mutants caught (general, control) | 85%, 70% | 93.3% (28 of 30), 100% | r16 | 54aa0e4 |
 | stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` | 3610568 |
 | mutant 22 changes no qualified bridge output | proved | proved by k-induction, the one-stage synchronizer fails | `make core-reset-sync-proof` | ded64e6 |
-| setup WNS, func, SS / TT / FF | met | -6.9 / +203.9 / +267.3 ps | r15 | 615d916 |
-| hold WNS, both modes, SS / TT / FF | met | +14.2 / +8.2 / +2.1 ps | r15 | 615d916 |
-| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 23.7 ps | r15 | 615d916 |
-| clock pin slew at TT | at most 60 ps | 66.7 ps | r15 | 615d916 |
-| static IR drop, VDD / VSS | at most 3% | 2.66% / 2.40% | r15 | 615d916 |
-| power at TT, the workload | a record | 108.3 mW, of which 81.8 mW macros | r15 | 615d916 |
-| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r15 | 615d916 |
-| router markers after the ECO | none | 0 | r15 | 615d916 |
-| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r15 | 615d916 |
-| slew, capacitance and fanout | within Liberty and the SDC | met | r15 | 615d916 |
-| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r15 | 0877a85 |
-| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r15 own check | 615d916 |
-| no shape above M7, signals on M2 to M7 | none | none | r15 own check | 615d916 |
-| SLVT share | at most 32% of instances | 0.5% of logic cells | r15 own check | 615d916 |
-| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r15 own check | 615d916 |
-| unknown control outputs after reset | none | none | r15 own check | 615d916 |
-| reset port to gated handshake output, SS | one core period with the output budget | 181.0 ps slack, worst (core_rst_n to rx_ready) | r15 own check | 615d916 |
-| utilization of the core | 52% at the floorplan | 55.3% routed (55.7% with taps) | r15 own check | 615d916 |
-| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized, 97,853 placed | r15 | 615d916 |
+| setup WNS, func, SS / TT / FF | met | +12.3 / +205.0 / +268.0 ps | r16 | 54aa0e4 |
+| hold WNS, both modes, SS / TT / FF | met | +13.8 / +8.7 / +2.9 ps | r16 | 54aa0e4 |
+| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 24.9 ps | r16 | 54aa0e4 |
+| clock pin slew at TT | at most 60 ps | 47.9 ps | r16 | 54aa0e4 |
+| static IR drop, VDD / VSS | at most 3% | 2.66% / 2.40% | r16 | 54aa0e4 |
+| power at TT, the workload | a record | 108.3 mW, of which 81.8 mW macros | r16 | 54aa0e4 |
+| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r16 | 54aa0e4 |
+| router markers after the ECO | none | 0 | r16 | 54aa0e4 |
+| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r16 | 54aa0e4 |
+| slew, capacitance and fanout | within Liberty and the SDC | met | r16 | 54aa0e4 |
+| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r16 | 54aa0e4 |
+| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r16 own check | 54aa0e4 |
+| no shape above M7, signals on M2 to M7 | none | none | r16 own check | 54aa0e4 |
+| SLVT share | at most 32% of instances | 0.5% of logic cells | r16 own check | 54aa0e4 |
+| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r16 own check | 54aa0e4 |
+| unknown control outputs after reset | none | none | r16 own check | 54aa0e4 |
+| reset port to gated handshake output, SS | one core period with the output budget | 168.8 ps slack, worst (core_rst_n to rx_ready) | r16 own check | 54aa0e4 |
+| utilization of the core | 52% at the floorplan | 55.3% routed (55.7% with taps) | r16 own check | 54aa0e4 |
+| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized, 97,658 placed | r16 | 54aa0e4 |
+
+## Closing run r16
+
+Run r16 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit
+54aa0e4 with an empty build folder, on 12 threads (runs/r16_closing.rst). It
+carried the fixes of the two rows that r15 left open.
+
+| row | r15 | fix | r16 |
+|---|---|---|---|
+| setup/func/SS | -6.9 ps on 7 endpoints | the ECO repairs to the sign-off limits only, so it no longer buffers the walker's 33-load select net (commit cd66cd7) | +12.3 ps |
+| clocks slew/*/TT | 66.7 ps | a clock leaf whose registers span more than 45 um is split, as a leaf of more than 12 registers already was (commit f8e8f8f) | 47.9 ps |
+
+All 28 applicable checks of the sign-off command passed: lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions and goals. Antenna,
+frozen, rebuilt, levels, faults and record had nothing to judge. The views
+were built by r16 and checked against its final database. The integration
+notes (doc/integration.rst) give r16's figures.
 
 ## Release 1.0
 
 Release 1.0 is commit 615d916. Run r15 built it with `make signoff
 SIGNOFF_ARGS=--record` from a fresh clone of that commit with an empty build
-folder (runs/r15_release.rst). The block is not signed off.
+folder (runs/r15_release.rst). It was not signed off.
 
 - r15's own verdict is SIGNOFF FAIL: slack failed on the setup miss and on
   r13's hold row, under which nothing failed any more, and clocks stayed
@@ -82,32 +99,29 @@ folder (runs/r15_release.rst). The block is not signed off.
   ir, drc, lvs, corners, parasitics, electrical, sdc, constrained,
   exceptions and goals. Antenna, frozen, rebuilt, levels and faults had
   nothing to judge.
-- Open, in signoff/pending:
+- Open after r15, and closed by r16:
 
 | row | figure (r15) | cause |
 |---|---|---|
 | setup/func/SS | -6.9 ps on 7 endpoints, 19.0 ps in all | the ECO's design repair buffered the walker's 33-load walk_segment select net against the flow's own fanout limit of 32, and the host read address paths behind it lost 18.3 ps; the ECO now repairs to the sign-off limits only (commit cd66cd7), which kept +11.4 ps on a copy of r15's database but has not run through routing |
 | clocks slew/*/TT | 66.7 ps against 60 ps, 3 of 14,556 clock pins | a gated-clock leaf of u_read_responder.gen_head[5] with 12 registers spread over 34 um by 26 um around the staging column; the leaf split by count (r15) does not reach it |
 
-The hand-off views were built by r15 and checked against its final database
-(outline, pins, layers, netlist ports and each model's clock insertion
-against the routed tree) with the views check of commit 0877a85, which came
-after 615d916 and ran on r15's views, as did `make views-bad`. The
-integration notes (doc/integration.rst) give r15's figures.
+r15's hand-off views were checked against its final database (outline,
+pins, layers, netlist ports and each model's clock insertion against the
+routed tree) with the views check of commit 0877a85, which came after
+615d916, as did `make views-bad`.
 
 ## Open items
 
-Each open sign-off row stands in signoff/pending with its figure. The table
-under Release 1.0 gives their causes.
+No sign-off row is open, and signoff/pending is empty. What stays open or
+unchecked is listed here.
 
-- The fix of the setup row, an ECO that repairs only to the sign-off limits,
-  was judged at the repair step on a copy of r15's routed database, not
-  through detailed routing and sign-off. The fix of the clock slew row, a
-  leaf split by span or a stronger leaf driver, is not written.
+- Hold at FF has 2.9 ps of margin inside the block (r16). Hold at the chip's
+  top, with the block's views or flat, was not analysed.
 - The locked [power] macro_mw values are added by signoff to the macros'
   own Liberty power, so the static drop analysis takes 81.8 mW of macro power
   where the requirement takes 34 mW for the macros in all. The analysis is
-  therefore the harder case, and r15 passes under it.
+  therefore the harder case, and r16 passes under it.
 - Mutant 11 arms the register side before its synchronizer has refilled,
   which shows only with a core reset shorter than the specified 80 ns minimum.
   No test from the specification kills it.
@@ -167,7 +181,7 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 | `make model` | the two Murphi models, each under five minutes |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; 4 h 46 min from a fresh clone on 12 threads (r15) |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; 5 h 20 min from a fresh clone on 12 threads (r16) |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
 | `make check-floorplan` | the placed design against the floorplan and scan targets, among them the register files on the bump columns and a gap of 2 um between every pair of macros |
 | `make early` | `signoff run --early` on the placed database |
