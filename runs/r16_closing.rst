@@ -157,3 +157,8 @@ Mutants 11 and 22 survive. Timing through the SRAMs rests on their
 typical-only views at SS and FF, and their power on the locked per-macro
 figures. Hold at FF has 2.9 ps of margin inside the block alone. Hold at the
 chip's top, with the block's views or flat, was not analysed.
+
+The release verdict, ``signoff run signoff/iwe.toml --release`` on r16's
+results from the same clone, with the runs/signoff.csv that r16 recorded, is
+SIGNOFF PASS in about 42 minutes: 29 checks passed, record among them. Its
+lines are kept in runs/r16_closing/release.txt.

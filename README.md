@@ -76,7 +76,9 @@ All 28 applicable checks of the sign-off command passed: lock, design,
 bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions and goals. Antenna,
-frozen, rebuilt, levels, faults and record had nothing to judge. The views
+frozen, rebuilt, levels, faults and record had nothing to judge.
+`signoff run signoff/iwe.toml --release` on r16's results, with r16's
+runs/signoff.csv, gives SIGNOFF PASS (29 passed, record among them). The views
 were built by r16 and checked against its final database. The integration
 notes (doc/integration.rst) give r16's figures.
 
