@@ -182,6 +182,16 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 97,658
      - 23,154
+   * - r17_reproduction
+     - 32
+     - make signoff from a fresh clone of e13ebe4 on a second machine, SIGNOFF PASS
+     - +12.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 97,658
+     - 23,154
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

@@ -12,11 +12,10 @@ on a die of 291.6 um by 146.88 um.
 
 ![Routed iwe, closing run r16 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r16_closing/routed_small.png)
 
-The block is signed off. Run r16, `make signoff` from a fresh clone of
-commit 54aa0e4 with an empty build folder, gives SIGNOFF PASS on both modes
-at SS, TT and FF with an empty pending list, and every own check passes
-(runs/r16_closing.rst). Release 1.0, commit 615d916 and run r15, is kept
-below for its record. It was not signed off.
+Release 1.1 is the commit that brought this README's release table. Its
+design sources equal those of commit 54aa0e4, which run r16 built with
+`make signoff` from a fresh clone to SIGNOFF PASS, and run r17 reproduced
+that verdict on a second machine.
 
 The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review or a
@@ -36,7 +35,8 @@ the macros' typical-only timing views are estimates at SS and FF.
 |---|---|---|---|---|
 | sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r16 | 54aa0e4 |
 | READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r16 | 54aa0e4 |
-| bench runs on the RTL, synthesized and final netlists | all pass | 16 of 16, gatesim 24 of 24 | r16 | 54aa0e4 |
+| bench runs on the RTL | all pass | 12 runs of 12; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r16 | 54aa0e4 |
+| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r16 | 54aa0e4 |
 | coverage of lines and branches | 90% | 99.8%, 99.5% | r16 | 54aa0e4 |
 | mutants caught (general, control) | 85%, 70% | 93.3% (28 of 30), 100% | r16 | 54aa0e4 |
 | stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` | 3610568 |
@@ -61,57 +61,23 @@ the macros' typical-only timing views are estimates at SS and FF.
 | utilization of the core | 52% at the floorplan | 55.3% routed (55.7% with taps) | r16 own check | 54aa0e4 |
 | synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized, 97,658 placed | r16 | 54aa0e4 |
 
-## Closing run r16
+## Releases
 
-Run r16 is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit
-54aa0e4 with an empty build folder, on 12 threads (runs/r16_closing.rst). It
-carried the fixes of the two rows that r15 left open.
+| release | commit | run | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | 615d916 | r15 | SIGNOFF FAIL, also with `--release` | first hand-off; two rows stayed open, setup at SS (-6.9 ps on 7 endpoints) and clock pin slew at TT (66.7 ps against 60 ps) |
+| 1.1 | the commit that brought this row | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 
-| row | r15 | fix | r16 |
-|---|---|---|---|
-| setup/func/SS | -6.9 ps on 7 endpoints | the ECO repairs to the sign-off limits only, so it no longer buffers the walker's 33-load select net (commit cd66cd7) | +12.3 ps |
-| clocks slew/*/TT | 66.7 ps | a clock leaf whose registers span more than 45 um is split, as a leaf of more than 12 registers already was (commit f8e8f8f) | 47.9 ps |
+Release 1.1's design sources equal those of 54aa0e4, the commit that r16
+built. This command compares them and prints nothing.
 
-All 28 applicable checks of the sign-off command passed: lock, design,
-bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions and goals. Antenna,
-frozen, rebuilt, levels, faults and record had nothing to judge.
-`signoff run signoff/iwe.toml --release` on r16's results, with r16's
-runs/signoff.csv, gives SIGNOFF PASS (29 passed, record among them). The views
-were built by r16 and checked against its final database. The integration
-notes (doc/integration.rst) give r16's figures.
+    git diff --stat 54aa0e4 <release commit> -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
-## Release 1.0
-
-Release 1.0 is commit 615d916. Run r15 built it with `make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of that commit with an empty build
-folder (runs/r15_release.rst). It was not signed off.
-
-- r15's own verdict is SIGNOFF FAIL: slack failed on the setup miss and on
-  r13's hold row, under which nothing failed any more, and clocks stayed
-  open on the clock slew row.
-- `signoff run signoff/iwe.toml --release` on r15's results gives
-  SIGNOFF FAIL (27 passed; slack and clocks failed on the two open rows, which a release run does not allow). It ran from commit a60fa77, whose
-  pending list and runs/signoff.csv carry r15's figures. That commit also
-  differs from 615d916 in the documents, the bench (test=large_segments), the
-  views check and the ECO settings, and it rebuilt nothing.
-- Passed in r15: lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
-  ir, drc, lvs, corners, parasitics, electrical, sdc, constrained,
-  exceptions and goals. Antenna, frozen, rebuilt, levels and faults had
-  nothing to judge.
-- Open after r15, and closed by r16:
-
-| row | figure (r15) | cause |
-|---|---|---|
-| setup/func/SS | -6.9 ps on 7 endpoints, 19.0 ps in all | the ECO's design repair buffered the walker's 33-load walk_segment select net against the flow's own fanout limit of 32, and the host read address paths behind it lost 18.3 ps; the ECO now repairs to the sign-off limits only (commit cd66cd7), which kept +11.4 ps on a copy of r15's database but has not run through routing |
-| clocks slew/*/TT | 66.7 ps against 60 ps, 3 of 14,556 clock pins | a gated-clock leaf of u_read_responder.gen_head[5] with 12 registers spread over 34 um by 26 um around the staging column; the leaf split by count (r15) does not reach it |
-
-r15's hand-off views were checked against its final database (outline,
-pins, layers, netlist ports and each model's clock insertion against the
-routed tree) with the views check of commit 0877a85, which came after
-615d916, as did `make views-bad`.
+A release is rebuilt by checking out its commit and running `make signoff`
+from an empty build folder. Later releases leave release 1.1 buildable from
+its commit. r16 took 5 h 20 min on 12 threads, and r17 took 2 h 45 min on
+12 threads on a second machine of the same kind. The records are
+runs/r15_release.rst, runs/r16_closing.rst and runs/r17_reproduction.rst.
 
 ## Open items
 
@@ -149,8 +115,8 @@ unchecked is listed here.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI stops at global placement and runs on 12 threads. It took 2,661 s
-  (44 min) on the last landing's CI, against an aim of 20 minutes. In r15,
+- CI stops at global placement and runs on 12 threads. It took 2,550 s
+  (43 min) on the last landing's CI, against an aim of 20 minutes. In r15,
   synthesis, the floorplan and global placement took 35 minutes on 12 threads.
 
 ## Tools
@@ -177,13 +143,13 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 
 | command | what it does |
 |---|---|
-| `make bench` | the twelve bench runs on the RTL; a run may name several tests, as `+test=read_hazards,forwarding` does |
+| `make bench` | the 12 bench runs on the RTL; a run may name several tests, as `+test=read_hazards,forwarding` does |
 | `make forwarding-proof` | the k-induction proof that no READ meets the stage-4 account forwarding, and `forwarding-proof-bad`, its false stage-5 claim |
 | `make core-reset-sync-proof` | the k-induction proof that the APB bridge with its core reset synchronizer's output left without reset (mutant 22) changes no output that the interface defines, and `core-reset-sync-proof-bad`, the same claim on a one-stage synchronizer |
 | `make model` | the two Murphi models, each under five minutes |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; 5 h 20 min from a fresh clone on 12 threads (r16) |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16 and 2 h 45 min in r17, by machine |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
 | `make check-floorplan` | the placed design against the floorplan and scan targets, among them the register files on the bump columns and a gap of 2 um between every pair of macros |
 | `make early` | `signoff run --early` on the placed database |
