@@ -4,7 +4,7 @@ SIGNOFF_THREADS ?= 12
 # --record after a run that moves the main figures, to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all lint bench function ci ci-flow transcript signoff own-checks clean
+.PHONY: all lint bench function ci ci-sources ci-flow transcript signoff own-checks clean
 
 all: place
 
@@ -32,9 +32,28 @@ function:
 transcript: model-transcript
 	python3 model/check_transcript.py $(firstword $(wildcard build/signoff/function/bench/*workload*.log build/signoff/bench/bench/*workload*.log))
 
-ci: function transcript forwarding-proof forwarding-proof-bad core-reset-sync-proof core-reset-sync-proof-bad ci-flow
+# CI runs its two halves side by side, each on its own threads, and fails if either fails. The
+# flow half stops at global placement.
+ci_source_threads = 8
+ci_flow_threads = 6
 
-# CI's flow stops at global placement.
+ci:
+	@mkdir -p build/ci && rm -f build/ci/*.status
+	@set -o pipefail; start=$$(date +%s); \
+	( $(MAKE) --no-print-directory ci-sources SIGNOFF_THREADS=$(ci_source_threads) 2>&1 | sed -u 's/^/sources: /'; \
+	  echo $$? > build/ci/sources.status; echo "sources: $$(( $$(date +%s) - start )) s" ) & \
+	( $(MAKE) --no-print-directory ci-flow flow_threads=$(ci_flow_threads) SIGNOFF_THREADS=$(ci_flow_threads) 2>&1 | sed -u 's/^/flow: /'; \
+	  echo $$? > build/ci/flow.status; echo "flow: $$(( $$(date +%s) - start )) s" ) & \
+	wait; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	status=0; \
+	for half in sources flow; do \
+		if [ "$$(cat build/ci/$$half.status 2>/dev/null)" != 0 ]; then echo "ci: $$half failed"; status=1; fi; \
+	done; \
+	exit $$status
+
+ci-sources: function transcript forwarding-proof forwarding-proof-bad core-reset-sync-proof core-reset-sync-proof-bad
+
 ci-flow: global-place
 	$(MAKE) check-floorplan check-floorplan-bad early checked_database=$(flow_results)/3_3_place_gp.odb \
 		floorplan_check_args=--global-placement floorplan_unjudged='macro halos'

@@ -162,6 +162,6 @@ check-floorplan-bad: $(checked_database)
 	@echo "check_floorplan failed the broken floorplan as expected"
 
 early: $(checked_database)
-	signoff run signoff/iwe.toml --early $(checked_database)
+	signoff run signoff/iwe.toml -j $(SIGNOFF_THREADS) --early $(checked_database)
 
 flow-force:
