@@ -12,10 +12,9 @@ on a die of 291.6 um by 146.88 um.
 
 ![Routed iwe, closing run r16 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r16_closing/routed_small.png)
 
-Release 1.1 is the commit that brought this README's release table. Its
-design sources equal those of commit 54aa0e4, which run r16 built with
-`make signoff` from a fresh clone to SIGNOFF PASS, and run r17 reproduced
-that verdict on a second machine.
+Release 1.1 is commit 92ac380. Its design sources equal those of commit
+54aa0e4, which run r16 built with `make signoff` from a fresh clone to
+SIGNOFF PASS, and run r17 reproduced that verdict on a second machine.
 
 The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review or a
@@ -66,12 +65,15 @@ the macros' typical-only timing views are estimates at SS and FF.
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 615d916 | r15 | SIGNOFF FAIL, also with `--release` | first hand-off; two rows stayed open, setup at SS (-6.9 ps on 7 endpoints) and clock pin slew at TT (66.7 ps against 60 ps) |
-| 1.1 | the commit that brought this row | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
+| 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 
 Release 1.1's design sources equal those of 54aa0e4, the commit that r16
 built. This command compares them and prints nothing.
 
-    git diff --stat 54aa0e4 <release commit> -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+    git diff --stat 54aa0e4 92ac380 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+
+CI's side-by-side halves came after the release, in commit ead1f6e, and
+change no stage of the flow.
 
 A release is rebuilt by checking out its commit and running `make signoff`
 from an empty build folder. Later releases leave release 1.1 buildable from
@@ -115,9 +117,10 @@ unchecked is listed here.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI stops at global placement and runs on 12 threads. It took 2,550 s
-  (43 min) on the last landing's CI, against an aim of 20 minutes. In r15,
-  synthesis, the floorplan and global placement took 35 minutes on 12 threads.
+- CI misses its aim of 20 minutes. It took 2,171 s (36 min) on a fresh
+  clone with its halves side by side, and its flow half alone sets that
+  time. Global placement takes 1,411 s of it, most of it in the
+  timing-driven iterations, which run the resizer for real with rebuffering.
 
 ## Tools
 
@@ -131,12 +134,29 @@ SIGNOFF PASS from `signoff run signoff/iwe.toml` signs the block off.
 ## Use
 
 The test command is `bash .ci/run`, which installs what it uses and runs
-`make ci`: the lock, design, bench, coverage and mutants checks, the
-reference model on the workload run's transcript, the forwarding proof and
-the bridge's core reset proof, each with its false claim, the flow through global placement, and the early sign-off
-run and the floorplan check (with its expected failure on a broken copy) on
-the globally placed database. Before legalization the floorplan check does
-not judge the macro halos, and says so.
+`make ci`. CI runs two halves side by side, each on a pinned thread count of
+its own, and fails if either half fails. The source half, on 8 threads, runs
+the lock, design, bench, coverage and mutants checks, the reference model on
+the workload run's transcript, and the forwarding proof and the bridge's core
+reset proof, each with its false claim. The flow half, on 6 threads, runs
+synthesis, the floorplan and global placement, then the early sign-off run
+and the floorplan check (with its expected failure on a broken copy) on the
+globally placed database. Before legalization the floorplan check does not
+judge the macro halos, and says so.
+
+`bash .ci/run` on a fresh clone of commit ead1f6e with an empty build folder
+and an empty HOME passed in 2,171 s (36 min). Other runs shared the machine
+at the time, with a load average of about 7 on its 15 cores. The flow half
+sets the time, and global placement is two thirds of it.
+
+| part | seconds |
+|---|---|
+| source half, all of it | 260 |
+| flow half: platform and synthesis | 430 |
+| flow half: floorplan | 169 |
+| flow half: placement to the end of global placement | 1,435 |
+| flow half: floorplan check, its broken copy and the early run | 125 |
+| CI in all, the halves side by side | 2,171 |
 
 The whole block is built and judged with `make signoff` from a checkout with
 an empty build folder. The flow and the sign-off command run on 12 threads.
