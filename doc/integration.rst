@@ -281,7 +281,8 @@ own over the block, because the analysed drop rests on the grid as drawn.
 Scan
 ----
 
-The block has full scan with 16 chains, stitched by location in the layout.
+The block has full scan with 16 chains, stitched along the clock tree in the
+layout.
 Chains 0 to 14 hold the core_clk flops and chain 15 the apb_clk flops. The
 synchronizer flops and the SRAMs are not in any chain. The tester shifts both
 clocks at 10 ns. Each chain runs from

@@ -1,4 +1,3 @@
-# The scan chains are stitched by location on the placed design, just ahead of the tree.
 export PRE_CTS_TCL = flow/cts_prepare.tcl
 
 # One buffer size serves the whole tree. Leaves take at most 12 sinks within 30 um, since the
@@ -13,6 +12,7 @@ export POST_CTS_TCL = flow/cts_repair.tcl
 export IWE_FLOW_SDC = flow/flow.sdc
 export SETUP_SLACK_MARGIN = 0
 
-# Every scan link is a hold path with only the flop's clock-to-output in it. A 20 ps margin put a
-# hold buffer on 12,000 of the 14,500 links, so the margin is 10 ps.
+# Hold is repaired here on placement parasitics. Against r16's extracted final database this slack
+# at FF read high by 6 to 9 ps at the 99th percentile of the scan, functional and SRAM endpoints,
+# much of it clock skew, and the ECO on extracted parasitics repairs to 3 ps, so the margin is 10 ps.
 export HOLD_SLACK_MARGIN = 10

@@ -1,4 +1,4 @@
-source flow/scan_stitch.tcl
+set block [ord::get_db_block]
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
 # registers. Their clock pins leave the clock net here and join the nearest leaf of the register

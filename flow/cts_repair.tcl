@@ -267,6 +267,9 @@ dict for {key pin_names} $macro_pins {
     }
     puts "cts_repair: $inst_name clocked by [$buffer getName] from [$feed getName]"
 }
+
+# scan chains along the tree
+source flow/scan_stitch.tcl
 global_connect
 detailed_placement
 

@@ -1,77 +1,89 @@
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set core_chains 15
-set apb_chain 15
-set band_height [expr {16 * 0.270 * $dbu}]
 
-# clock domain of every clock net, traced from the clock ports through clock gates and buffers
-set domain_of_net [dict create]
-set queue {}
-foreach clock {core_clk apb_clk} {
-    set net [[$block findBTerm $clock] getNet]
-    dict set domain_of_net [$net getName] $clock
-    lappend queue $net
-}
-while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set clock [dict get $domain_of_net [$net getName]]
+# The chains follow the clock tree, so that neighbours in a chain share a clock leaf wherever they
+# can. Stitched by location ahead of the tree, 9,693 of r16's 14,528 links joined two leaves, and
+# every link that needed a hold buffer was one of them. The walk starts at each clock port and
+# passes through buffers and clock gates. At each net it takes the nearest load to where it stands,
+# so the registers of a leaf follow each other, and so do the leaves of one driver.
+proc walk_clock_tree {net} {
+    set loads {}
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(ICG|BUF)} [$master getName]]} {
+        if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
-        if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
-            continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-            set next [$output getNet]
-            if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && ![dict exists $domain_of_net [$next getName]]} {
-                dict set domain_of_net [$next getName] $clock
-                lappend queue $next
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend loads [list $inst ""]
+        } elseif {[string match BUF* $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+            set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            if {$output ne "NULL"} {
+                lappend loads [list $inst $output]
             }
         }
     }
+
+    while {[llength $loads] > 0} {
+        set nearest 0
+        set best -1
+        set index 0
+        foreach load $loads {
+            lassign [[lindex $load 0] getLocation] x y
+            set distance [expr {abs($x - [lindex $::walk_position 0]) + abs($y - [lindex $::walk_position 1])}]
+            if {$best < 0 || $distance < $best} {
+                set nearest $index
+                set best $distance
+            }
+            incr index
+        }
+        lassign [lindex $loads $nearest] inst output
+        set loads [lreplace $loads $nearest $nearest]
+        set ::walk_position [$inst getLocation]
+        if {$output eq ""} {
+            lappend ::walk_order $inst
+        } else {
+            walk_clock_tree $output
+        }
+    }
 }
 
-# scan flops of each domain
-set flops(core_clk) {}
-set flops(apb_clk) {}
+foreach clock {core_clk apb_clk} {
+    set port [$block findBTerm $clock]
+    set ::walk_order {}
+    set ::walk_position [[lindex [$port getBPins] 0] getBBox]
+    set ::walk_position [list [$::walk_position xMin] [$::walk_position yMin]]
+    walk_clock_tree [$port getNet]
+    set flops($clock) $::walk_order
+}
+
+set scan_flops 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
     }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || ![dict exists $domain_of_net [$clock_net getName]]} {
-        error "scan flop [$inst getName] has no clock from core_clk or apb_clk"
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set band [expr {int($y / $band_height)}]
-    # Odd bands run from east to west, so that the order snakes across the core.
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend flops([dict get $domain_of_net [$clock_net getName]]) [list $band $key $inst]
+}
+set reached [expr {[llength $flops(core_clk)] + [llength $flops(apb_clk)]}]
+if {$reached != $scan_flops} {
+    error "the clock trees reach $reached of $scan_flops scan flops"
 }
 
-# chains in snake order, cut into equal lengths
+# chains cut into equal lengths
 set chains {}
-set ordered [lsort -integer -index 1 $flops(core_clk)]
-set ordered [lsort -integer -index 0 $ordered]
-set total [llength $ordered]
+set total [llength $flops(core_clk)]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [lrange $ordered $first $last]
+    lappend chains [lrange $flops(core_clk) $first $last]
 }
-set ordered [lsort -integer -index 1 $flops(apb_clk)]
-lappend chains [lsort -integer -index 0 $ordered]
+lappend chains $flops(apb_clk)
 
 # Every scan port is on the west edge, so each chain starts at its western end.
 set stitched {}
 foreach chain $chains {
-    set head [[lindex $chain 0 2] getBBox]
-    set tail [[lindex $chain end 2] getBBox]
+    set head [[lindex $chain 0] getBBox]
+    set tail [[lindex $chain end] getBBox]
     if {[$head xMin] > [$tail xMin]} {
         set chain [lreverse $chain]
     }
@@ -97,8 +109,7 @@ foreach chain $stitched {
     set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
     [$buffer findITerm A] connect $scan_in
     [$buffer findITerm Y] connect $previous
-    foreach entry $chain {
-        set inst [lindex $entry 2]
+    foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
         set previous [$output getNet]
@@ -132,3 +143,16 @@ foreach chain $stitched {
     incr index
 }
 close $report
+
+# links between leaves
+set links 0
+set crossing 0
+foreach chain $stitched {
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        incr links
+        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+            incr crossing
+        }
+    }
+}
+puts "scan_stitch: $crossing of $links scan links join two clock leaves"
