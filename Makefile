@@ -14,6 +14,7 @@ include model/model.mk
 include scripts/simulation.mk
 include scripts/layout_checks.mk
 include scripts/formal.mk
+include scripts/hold_study.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-MODDUP -Irtl \
