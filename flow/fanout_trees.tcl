@@ -1,9 +1,32 @@
+set block [ord::get_db_block]
+
+# synthesis buffers
+# Synthesis leaves some 8,300 buffers, mostly in chains of BUFx2 on nets of high fanout, and the
+# first rebuffering pass of timing-driven placement took over 12 minutes to take them apart. They
+# go here, before the trees are built. A buffer that drives a port stays, because the scan
+# stitching takes the buffer on each scan_out as its chain's end.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+        lappend port_buffers $inst
+        $inst setDoNotTouch 1
+    }
+}
+remove_buffers
+foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+}
+puts "fanout_trees: [llength $port_buffers] port buffers kept"
+
 # fanout trees
 # The scan enable reaches every scan flop, some 18,000 pins. Repair buffers such a net one step at
 # a time and updates its delays after each step, which held timing-driven placement for over half
 # an hour. Every net of more than 1,000 loads gets a tree of buffers here instead, 32 loads to a
 # buffer, with the loads in name order so that the bits of one register share a buffer.
-set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set tree_limit 1000
 set group 32

@@ -1,5 +1,6 @@
 # Placement is timing driven through its arguments rather than GPL_TIMING_DRIVEN, which would also
-# run remove_buffers first and take apart the fanout trees built just before.
+# run remove_buffers first and take apart the fanout trees built just before. The hook removes the
+# synthesis buffers itself, ahead of the trees.
 export GPL_TIMING_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export GPL_ROUTABILITY_DRIVEN = 1
