@@ -192,6 +192,26 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 97,658
      - 23,154
+   * - r18_scan_order
+     - 32
+     - make signoff from r16's placement with the chains along the tree, 8 threads
+     - +4.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 92,793
+     - 22,803
+   * - r19_placement_buffers
+     - 32
+     - global route from r16's floorplan, synthesis buffers removed before placement
+     - 0.0
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

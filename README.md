@@ -45,7 +45,7 @@ the macros' typical-only timing views are estimates at SS and FF.
 | core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 24.9 ps | r16 | 54aa0e4 |
 | clock pin slew at TT | at most 60 ps | 47.9 ps | r16 | 54aa0e4 |
 | static IR drop, VDD / VSS | at most 3% | 2.66% / 2.40% | r16 | 54aa0e4 |
-| power at TT, the workload | a record | 108.3 mW, of which 81.8 mW macros | r16 | 54aa0e4 |
+| power at TT, the workload | a record | 108.3 mW, of which 81.8 mW macros and 26.5 mW logic | r16 | 54aa0e4 |
 | DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r16 | 54aa0e4 |
 | router markers after the ECO | none | 0 | r16 | 54aa0e4 |
 | RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r16 | 54aa0e4 |
@@ -59,6 +59,8 @@ the macros' typical-only timing views are estimates at SS and FF.
 | reset port to gated handshake output, SS | one core period with the output budget | 168.8 ps slack, worst (core_rst_n to rx_ready) | r16 own check | 54aa0e4 |
 | utilization of the core | 52% at the floorplan | 55.3% routed (55.7% with taps) | r16 own check | 54aa0e4 |
 | synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized, 97,658 placed | r16 | 54aa0e4 |
+| placed instances, fillers excluded | a record | 97,658 | r16 | 54aa0e4 |
+| hold buffers in the final database | a record | 8,476 (7,801 at the tree, 638 at global route, 37 in the ECO), by `make hold-buffers` | r16 | 54aa0e4 |
 
 ## Releases
 
@@ -85,6 +87,17 @@ runs/r15_release.rst, runs/r16_closing.rst and runs/r17_reproduction.rst.
 
 No sign-off row is open, and signoff/pending is empty. What stays open or
 unchecked is listed here.
+
+- Release 1.2 is not made. It is to carry the scan chains stitched along the
+  clock tree (commit 2e0a31a) and the synthesis buffers removed ahead of
+  global placement (commit e9e5f43). Run r18 took the first change from
+  r16's placement through `make signoff` on 8 threads. It gave 3,597 hold
+  buffers and 92,793 placed instances, and every applicable check passed
+  but record, which failed on the moved cell area and wire length. Its power
+  was 108.31 mW, as in r16 (runs/r18_scan_order.rst). Run r19 took both
+  changes through global route only (runs/r19_placement_buffers.rst). No run
+  of `make signoff` from a fresh clone has been made with them, so release
+  1.1 stays the release.
 
 - Hold at FF has 2.9 ps of margin inside the block (r16). Hold at the chip's
   top, with the block's views or flat, was not analysed.
