@@ -123,8 +123,10 @@ folder. It did not go on to detailed routing or sign-off.
      - 929,403 um
 
 r19's global placement ran beside r18's detailed routing and sign-off, so
-its 867 s is high against the 718 s of the same setting alone. CI's flow
-half gains the same time.
+its 867 s is high against the 718 s of the same setting alone. In CI on a
+fresh clone, on 6 threads, placement to the end of global placement took
+977 s with the change (commit e9e5f43) against 1,435 s without it (commit
+ead1f6e).
 
 What went unchecked. r19 stops at global route. Its detailed routing, ECO,
 hold at sign-off and power were not run, and neither were the net weight

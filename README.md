@@ -130,10 +130,11 @@ unchecked is listed here.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI misses its aim of 20 minutes. It took 2,171 s (36 min) on a fresh
-  clone with its halves side by side, and its flow half alone sets that
-  time. Global placement takes 1,411 s of it, most of it in the
-  timing-driven iterations, which run the resizer for real with rebuffering.
+- CI misses its aim of 20 minutes. It took 1,869 s (31 min) on a fresh
+  clone of commit e9e5f43 with its halves side by side, and its flow half
+  alone sets that time. Global placement still takes 15 minutes of it on 6
+  threads, most of it in the resizer's timing-driven iterations, and
+  synthesis 8 minutes.
 
 ## Tools
 
@@ -157,19 +158,21 @@ and the floorplan check (with its expected failure on a broken copy) on the
 globally placed database. Before legalization the floorplan check does not
 judge the macro halos, and says so.
 
-`bash .ci/run` on a fresh clone of commit ead1f6e with an empty build folder
-and an empty HOME passed in 2,171 s (36 min). Other runs shared the machine
-at the time, with a load average of about 7 on its 15 cores. The flow half
-sets the time, and global placement is two thirds of it.
+`bash .ci/run` was timed on fresh clones with an empty build folder and an
+empty HOME. Other runs shared the machine both times, with a load average of
+7 to 11 on its 15 cores. The flow half sets the time, and global placement
+is the largest part of it. Commit e9e5f43 removes synthesis's buffers ahead
+of global placement (runs/r19_placement_buffers.rst), which took 8 minutes
+off it.
 
-| part | seconds |
-|---|---|
-| source half, all of it | 260 |
-| flow half: platform and synthesis | 430 |
-| flow half: floorplan | 169 |
-| flow half: placement to the end of global placement | 1,435 |
-| flow half: floorplan check, its broken copy and the early run | 125 |
-| CI in all, the halves side by side | 2,171 |
+| part, in seconds | commit ead1f6e | commit e9e5f43 |
+|---|---|---|
+| source half, all of it | 260 | 282 |
+| flow half: platform and synthesis | 430 | 523 |
+| flow half: floorplan | 169 | 232 |
+| flow half: placement to the end of global placement | 1,435 | 977 |
+| flow half: floorplan check, its broken copy and the early run | 125 | 137 |
+| CI in all, the halves side by side | 2,171 | 1,869 |
 
 The whole block is built and judged with `make signoff` from a checkout with
 an empty build folder. The flow and the sign-off command run on 12 threads.
@@ -183,6 +186,8 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16 and 2 h 45 min in r17, by machine |
+| `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
+| `make hold-study` | adds FF hold slack with and without the hold buffers, and the placement estimate against extraction, in build/hold/report.txt |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
 | `make check-floorplan` | the placed design against the floorplan and scan targets, among them the register files on the bump columns and a gap of 2 um between every pair of macros |
 | `make early` | `signoff run --early` on the placed database |
@@ -219,7 +224,7 @@ corner.
 | model/ | the Python reference model and the Murphi models |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | the stack-trimming script, the flow settings by stage, its hooks, the ECO stage and the views |
-| scripts/ | the project's own checks and the layout picture |
+| scripts/ | the project's own checks, the layout picture and the hold buffer study |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each deciding run |
