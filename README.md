@@ -58,7 +58,7 @@ the macros' typical-only timing views are estimates at SS and FF.
 | unknown control outputs after reset | none | none | r16 own check | 54aa0e4 |
 | reset port to gated handshake output, SS | one core period with the output budget | 168.8 ps slack, worst (core_rst_n to rx_ready) | r16 own check | 54aa0e4 |
 | utilization of the core | 52% at the floorplan | 55.3% routed (55.7% with taps) | r16 own check | 54aa0e4 |
-| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized, 97,658 placed | r16 | 54aa0e4 |
+| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized | r16 | 54aa0e4 |
 | placed instances, fillers excluded | a record | 97,658 | r16 | 54aa0e4 |
 | hold buffers in the final database | a record | 8,476 (7,801 at the tree, 638 at global route, 37 in the ECO), by `make hold-buffers` | r16 | 54aa0e4 |
 
@@ -94,11 +94,12 @@ unchecked is listed here.
   r16's placement through `make signoff` on 8 threads. It gave 3,597 hold
   buffers and 92,793 placed instances, and every applicable check passed
   but record, which failed on the moved cell area and wire length. Its power
-  was 108.31 mW, as in r16 (runs/r18_scan_order.rst). Run r19 took both
-  changes through global route only (runs/r19_placement_buffers.rst). No run
-  of `make signoff` from a fresh clone has been made with them, so release
-  1.1 stays the release.
-
+  was 108.31 mW, as in r16, because the chains' new links between leaves
+  added 31,700 um of wire (runs/r18_scan_order.rst). Run r19 took both
+  changes through global route only (runs/r19_placement_buffers.rst). No
+  run of `make signoff` from a fresh clone has been made with them, so the
+  flow at the head of main is not signed off and release 1.1 stays the
+  release.
 - Hold at FF has 2.9 ps of margin inside the block (r16). Hold at the chip's
   top, with the block's views or flat, was not analysed.
 - The locked [power] macro_mw values are added by signoff to the macros'
