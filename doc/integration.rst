@@ -281,8 +281,9 @@ own over the block, because the analysed drop rests on the grid as drawn.
 Scan
 ----
 
-The block has full scan with 16 chains, stitched along the clock tree in the
-layout.
+The block has full scan with 16 chains, stitched in the layout. The chains of
+release 1.1 follow the placement by location, and the flow after it stitches
+them along the clock tree.
 Chains 0 to 14 hold the core_clk flops and chain 15 the apb_clk flops. The
 synchronizer flops and the SRAMs are not in any chain. The tester shifts both
 clocks at 10 ns. Each chain runs from
