@@ -131,8 +131,9 @@ unchecked is listed here.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI misses its aim of 20 minutes. It took 1,869 s (31 min) on a fresh
-  clone of commit e9e5f43 with its halves side by side, and its flow half
+- CI misses its aim of 20 minutes. It took 1,866 s (31 min) on a fresh
+  clone of commit e20cc7c with its halves side by side and the machine
+  otherwise idle, and its flow half
   alone sets that time. Global placement still takes 15 minutes of it on 6
   threads, most of it in the resizer's timing-driven iterations, and
   synthesis 8 minutes.
@@ -160,20 +161,20 @@ globally placed database. Before legalization the floorplan check does not
 judge the macro halos, and says so.
 
 `bash .ci/run` was timed on fresh clones with an empty build folder and an
-empty HOME. Other runs shared the machine both times, with a load average of
-7 to 11 on its 15 cores. The flow half sets the time, and global placement
+empty HOME. Other runs shared the machine at the first two timings, with a
+load average of 7 to 11 on its 15 cores, and nothing else ran at the third. The flow half sets the time, and global placement
 is the largest part of it. Commit e9e5f43 removes synthesis's buffers ahead
 of global placement (runs/r19_placement_buffers.rst), which took 8 minutes
 off it.
 
-| part, in seconds | commit ead1f6e | commit e9e5f43 |
-|---|---|---|
-| source half, all of it | 260 | 282 |
-| flow half: platform and synthesis | 430 | 523 |
-| flow half: floorplan | 169 | 232 |
-| flow half: placement to the end of global placement | 1,435 | 977 |
-| flow half: floorplan check, its broken copy and the early run | 125 | 137 |
-| CI in all, the halves side by side | 2,171 | 1,869 |
+| part, in seconds | commit ead1f6e | commit e9e5f43 | commit e20cc7c, alone |
+|---|---|---|---|
+| source half, all of it | 260 | 282 | 271 |
+| flow half: platform and synthesis | 430 | 523 | 521 |
+| flow half: floorplan | 169 | 232 | 234 |
+| flow half: placement to the end of global placement | 1,435 | 977 | 936 |
+| flow half: floorplan check, its broken copy and the early run | 125 | 137 | 175 |
+| CI in all, the halves side by side | 2,171 | 1,869 | 1,866 |
 
 The whole block is built and judged with `make signoff` from a checkout with
 an empty build folder. The flow and the sign-off command run on 12 threads.
