@@ -826,21 +826,22 @@ Test
 ----
 
 The block has full scan. An odb script swaps the flops for scan flops after
-floorplan, and another stitches 16 chains once the clock tree is built, in
-the order of a walk down the tree. The walk starts at each clock port and
-takes the nearest load first at every net, so the flops of one clock leaf
-follow each other in a chain and leaves of one driver follow each other too.
-Two neighbours in a chain then see the same clock edge wherever the chain
-does not change leaf, and their link has no clock skew to cover. Each chain starts
-at its western end, next to the scan ports, behind a port buffer on its
-scan_in. Chain 15
-holds the apb_clk flops and chains 0 to 14 the core_clk flops, balanced within
-5%. Synchronizer and reset synchronizer flops and the macros are not scanned.
-The scan ports stand in the RTL with their outputs tied low, and are listed as
-inserted. Both clocks shift at 10 ns. In shift mode test_mode bypasses the
-reset synchronizers and scan_en opens every clock gate. A shift simulation
-through every chain of the final netlist is the project's own check, and so
-is a four-state simulation in which no control output is unknown after reset.
+floorplan, and another stitches 16 chains once the clock tree is built, in the
+order of a walk down the tree. The walk starts at each clock port and takes the
+nearest load first at every net, measured from the last flop that it took, so
+the flops of one clock leaf follow each other in a chain, leaves of one driver
+follow each other too, and each leaf is entered at the flop nearest the
+previous leaf's last. Two neighbours in a chain then see the same clock edge
+wherever the chain does not change leaf, and their link has no clock skew to
+cover. Each chain starts at its western end, next to the scan ports, behind a
+port buffer on its scan_in. Chain 15 holds the apb_clk flops and chains 0 to 14
+the core_clk flops, balanced within 5%. Synchronizer and reset synchronizer
+flops and the macros are not scanned. The scan ports stand in the RTL with
+their outputs tied low, and are listed as inserted. Both clocks shift at 10 ns.
+In shift mode test_mode bypasses the reset synchronizers and scan_en opens
+every clock gate. A shift simulation through every chain of the final netlist
+is the project's own check, and so is a four-state simulation in which no
+control output is unknown after reset.
 
 SLVT cells enter only through timing repair, and stay at or below 32% of the
 instances, measured by the project's own script.

@@ -212,6 +212,16 @@ modes. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - r21_scan_walk
+     - 32
+     - global route from r16's placement, the walk kept at the last flop, 3 threads
+     - 0.0
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
