@@ -3,10 +3,28 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
-source $::env(IWE_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# parasitics
+# A net that repair changes loses its extracted parasitics, and timed with no wire at all it looks
+# fast and hides setup misses. The global-route estimate therefore lies under the SPEF, and each
+# changed net falls back to it. The SPEF comes from a session of its own, after the same renaming,
+# because extract_parasitics drops the router's patches from the database that it reads.
+source flow/final_names.tcl
+log_cmd global_route -start_incremental
+log_cmd estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+}
+
+# constraints
+# The port budgets take the register nearest the mean clock arrival as their reference pin when
+# the SDC is read, so it is read on the extracted parasitics, as sign-off reads it. Read on no
+# parasitics in r20, the reference at FF stood 3.3 ps late, and two input hold paths that the ECO
+# saw at +3.2 ps missed by 0.2 ps at sign-off.
+source $::env(IWE_FLOW_SDC)
 
 # macro hold margin
 # In r14 the reroute of the repair's own nets took up to 5.3 ps of hold from SRAM write-data pins
@@ -32,17 +50,6 @@ set_clock_uncertainty -setup $setup_uncertainty [get_pins $macro_clock_pins]
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(ECO_MACRO_HOLD_MARGIN)}] [get_pins $macro_clock_pins]
 puts "eco: [llength $macro_clock_pins] macro clock pins with $::env(ECO_MACRO_HOLD_MARGIN) ps more hold margin"
 
-# parasitics
-# A net that repair changes loses its extracted parasitics, and timed with no wire at all it looks
-# fast and hides setup misses. The global-route estimate therefore lies under the SPEF, and each
-# changed net falls back to it. The SPEF comes from a session of its own, after the same renaming,
-# because extract_parasitics drops the router's patches from the database that it reads.
-source flow/final_names.tcl
-log_cmd global_route -start_incremental
-log_cmd estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -3,7 +3,6 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_DATABASE)
 set ::clock_tree_built 1
-source $::env(IWE_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
@@ -19,6 +18,10 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
+
+# The port budgets' reference pins are chosen when the SDC is read, so it is read on the extracted
+# parasitics (flow/eco.tcl).
+source $::env(IWE_FLOW_SDC)
 foreach corner $::env(CORNERS) {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
