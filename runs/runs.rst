@@ -212,6 +212,16 @@ modes. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - r20_release
+     - 32
+     - make signoff from a fresh clone of 077939e, SIGNOFF FAIL on hold at FF
+     - +11.8
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 92,214
+     - 22,744
    * - r21_scan_walk
      - 32
      - global route from r16's placement, the walk kept at the last flop, 3 threads

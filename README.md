@@ -85,21 +85,33 @@ runs/r15_release.rst, runs/r16_closing.rst and runs/r17_reproduction.rst.
 
 ## Open items
 
-No sign-off row is open, and signoff/pending is empty. What stays open or
-unchecked is listed here.
+Release 1.1 has no open sign-off row. The flow at the head of main differs
+from release 1.1's, and signoff/pending holds the two rows that its run r20
+left open. What stays open or unchecked is listed here.
 
-- Release 1.2 is not made. It is to carry the scan chains stitched along the
-  clock tree (commit 2e0a31a) and the synthesis buffers removed ahead of
-  global placement (commit e9e5f43). Run r18 took the first change from
-  r16's placement through `make signoff` on 8 threads. It gave 3,597 hold
-  buffers and 92,793 placed instances, and every applicable check passed
-  but record, which failed on the moved cell area and wire length. Its power
-  was 108.31 mW, as in r16, because the chains' new links between leaves
-  added 31,700 um of wire (runs/r18_scan_order.rst). Run r19 took both
-  changes through global route only (runs/r19_placement_buffers.rst). No
-  run of `make signoff` from a fresh clone has been made with them, so the
-  flow at the head of main is not signed off and release 1.1 stays the
-  release.
+- Release 1.2 is not made. Run r20, `make signoff SIGNOFF_ARGS=--record`
+  from a fresh clone of commit 077939e on 12 threads, carried the scan chains
+  stitched along the clock tree (commits 2e0a31a and 077939e) and the
+  synthesis buffers removed ahead of global placement (commit e9e5f43). Its
+  verdict is SIGNOFF FAIL on hold at FF, -0.16 ps on two input port paths
+  (rx_data[53] to u_key_check.u_rx_buffer.entry_data[1][53]) in both modes,
+  and every other check passed (runs/r20_release.rst). The ECO had read the
+  SDC before the extracted parasitics, so the port budgets' reference
+  register stood 3.3 ps late at FF and the ECO saw +3.2 ps on those paths.
+  The ECO now reads the SDC after them (commit 38e599c), and run r22 takes
+  that fix from r20's routed database (runs/r22_eco_reference.rst). A fresh
+  clone's `make signoff` with the fix has not been made, so the
+  `signoff run --release` step was not run either.
+- r20 against the release 1.2 targets: 3,161 hold buffers in the final
+  database (r16 8,476, target at most 3,900), 92,214 placed instances (r16
+  97,658, target at most 94,000) and 16 scan chains within 5%. Power at TT on
+  the workload is 108.3616 mW, of it 26.55 mW logic, against r16's
+  108.3145 mW and 26.49 mW, which misses the target of below 108.3 mW. The
+  combinational power fell by 30 uW with the hold buffers, and the clock tree
+  took 84 uW more on the new placement. The clock tree's power on the new
+  placement has not been studied.
+- In r20 the core_clk port registers lie 35.8 ps from the mean arrival at
+  SS, within sign-off's 55.6 ps and over the plan's 30 ps (r16 24.9 ps).
 - Hold at FF has 2.9 ps of margin inside the block (r16). Hold at the chip's
   top, with the block's views or flat, was not analysed.
 - The locked [power] macro_mw values are added by signoff to the macros'
@@ -187,7 +199,7 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 | `make model` | the two Murphi models, each under five minutes |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16 and 2 h 45 min in r17, by machine |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine and 4 h 41 min in r20 |
 | `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
 | `make hold-study` | adds FF hold slack with and without the hold buffers, and the placement estimate against extraction, in build/hold/report.txt |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
