@@ -1,5 +1,5 @@
-r20: release 1.2
-================
+r20: the run for release 1.2
+============================
 
 r20 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
 077939e with an empty build folder, on 12 threads for the flow and for the

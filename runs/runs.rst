@@ -232,6 +232,16 @@ modes. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - r22_eco_reference
+     - 32
+     - ECO and finishing from r20's routed database, SDC read after the SPEF; timing checks only
+     - +11.8
+     - 0
+     - +3.3
+     - -
+     - 0
+     - -
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

@@ -98,10 +98,12 @@ left open. What stays open or unchecked is listed here.
   and every other check passed (runs/r20_release.rst). The ECO had read the
   SDC before the extracted parasitics, so the port budgets' reference
   register stood 3.3 ps late at FF and the ECO saw +3.2 ps on those paths.
-  The ECO now reads the SDC after them (commit 38e599c), and run r22 takes
-  that fix from r20's routed database (runs/r22_eco_reference.rst). A fresh
-  clone's `make signoff` with the fix has not been made, so the
-  `signoff run --release` step was not run either.
+  The ECO now reads the SDC after them (commit 38e599c). Run r22 took that
+  fix from r20's routed database through the ECO and the finishing stage,
+  and the nine sign-off checks that it ran passed, timing among them, with
+  hold at FF at +3.3 ps in both modes (runs/r22_eco_reference.rst). A fresh clone's `make signoff`
+  with the fix has not been made, so the `signoff run --release` step was
+  not run either.
 - r20 against the release 1.2 targets: 3,161 hold buffers in the final
   database (r16 8,476, target at most 3,900), 92,214 placed instances (r16
   97,658, target at most 94,000) and 16 scan chains within 5%. Power at TT on
