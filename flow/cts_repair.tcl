@@ -181,6 +181,31 @@ while {[llength $leaves] > 0} {
 }
 puts "cts_repair: $crowded crowded or spread leaves split"
 
+# leaf drivers
+# A BUFx12 drives a leaf of at most 12 registers with far more strength than the load needs, and
+# the tree buffers' internal power was more than half of the tree's 11.1 mW. On r20's extracted tree,
+# a BUFx6f in place of each leaf buffer whose registers span at most 30 um in width and height
+# together held clock pin slew at TT to 32.5 ps, and those buffers drew 2.46 mW less. Wider leaves
+# keep the BUFx12, because their wire sets the slew.
+set leaf_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set small_leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lassign [leaf_sinks $net] buffer registers
+    if {$buffer eq "" || [llength $registers] == 0} {
+        continue
+    }
+    lassign [spread $registers] width height
+    if {$width + $height <= $small_leaf_span} {
+        $buffer swapMaster $leaf_buffer
+        incr resized
+    }
+}
+puts "cts_repair: $resized leaf buffers of at most 30 um resized to BUFx6f"
+
 # SRAM clock buffers
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from two levels above the
 # register leaf nearest to it. An SRAM clock pin (25 fF) on a leaf net made it the slowest sink of
