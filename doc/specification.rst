@@ -812,6 +812,12 @@ every leaf of more than 12 registers, or whose registers span more than
 45 um in width and height together, is cut in two across its longer side.
 Each half gets a BUFx12 at its middle, and the halves are checked again.
 
+A BUFx12 is far stronger than a leaf of 12 registers needs, and the internal
+power of the tree's buffers was more than half of the tree's power. Each leaf
+whose registers span at most 30 um in width and height together is therefore
+driven by a BUFx6f. Wider leaves keep the BUFx12, because there the leaf wire
+and not the driver sets the slew.
+
 The SRAM clock pins are kept out of the tree builder, which would otherwise
 give them a tree of their own. After the tree is built, each SRAM gets a
 clock buffer beside its clock pins, fed from two levels above the register

@@ -242,6 +242,16 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - r23_leaf_drivers
+     - 32
+     - global route from r20's placement, BUFx6f leaf drivers, 3 threads
+     - +0.1
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
