@@ -511,56 +511,56 @@ views check holds them to the routed tree.
      - value
      - run
    * - core_clk insertion delay at SS
-     - 268.2 to 340.0 ps
-     - r16_closing
+     - 271.6 to 345.8 ps
+     - r24_release
    * - core_clk insertion delay at FF
-     - 174.2 to 225.5 ps
-     - r16_closing
+     - 174.9 to 228.2 ps
+     - r24_release
    * - core_clk insertion delay at TT
-     - 208.6 to 267.0 ps
-     - r16_closing
+     - 210.8 to 270.6 ps
+     - r24_release
    * - apb_clk insertion delay at SS
-     - 110.2 to 189.7 ps
-     - r16_closing
+     - 96.6 to 187.9 ps
+     - r24_release
    * - apb_clk insertion delay at FF
-     - 71.2 to 136.4 ps
-     - r16_closing
+     - 62.4 to 133.8 ps
+     - r24_release
    * - apb_clk insertion delay at TT
-     - 85.6 to 156.5 ps
-     - r16_closing
+     - 75.0 to 154.3 ps
+     - r24_release
    * - core_clk port registers from their mean arrival, SS / TT / FF
-     - 24.9 / 21.8 / 20.3 ps
-     - r16_closing
+     - 31.0 / 25.7 / 23.0 ps
+     - r24_release
    * - mean core_clk arrival at the registers, SS / TT / FF
-     - 333.5 / 251.9 / 206.2 ps
-     - r16_closing
+     - 331.9 / 250.9 / 205.7 ps
+     - r24_release
    * - power at TT on the workload
-     - 108.3 mW
-     - r16_closing
+     - 105.9 mW
+     - r24_release
    * - of which the macros, as analysed
      - 81.8 mW
-     - r16_closing
+     - r24_release
    * - of which the logic and clock tree
-     - 26.5 mW
-     - r16_closing
+     - 24.1 mW
+     - r24_release
    * - worst static drop on VDD
-     - 2.66% (18.6 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
-     - r16_closing
+     - 2.64% (18.5 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
+     - r24_release
    * - worst static drop on VSS
-     - 2.40% (16.8 mV) at (179.1, 100.4) um, 2.6 um from u_pdu_builder.u_staging_1
-     - r16_closing
+     - 2.25% (15.8 mV) over u_pdu_builder.u_staging_2 at (225.8, 53.4) um
+     - r24_release
    * - M6 and M7 tracks under the straps
      - 18.7% / 21.9%
-     - r16_closing
+     - r24_release
    * - cell area in the models, standard cells and macros
-     - 22,944 um\ :sup:`2`
-     - r16_closing
+     - 22,478 um\ :sup:`2`
+     - r24_release
    * - placed instances, the 13 macros included
-     - 97,658
-     - r16_closing
+     - 92,845
+     - r24_release
    * - flops in each of scan chains 0 to 14
      - 964 or 965
-     - r16_closing
+     - r24_release
    * - flops in scan chain 15
      - 75
-     - r16_closing
+     - r24_release

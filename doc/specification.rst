@@ -856,9 +856,9 @@ instances, measured by the project's own script.
 Layout as built
 ---------------
 
-Run r16 built the layout from the RTL of commit 54aa0e4. Its main figures
-against the targets of the sections above are these. The margin is the
-target less the figure, so a negative margin is a miss.
+Run r24 built the layout of release 1.2 from the sources of commit a32e034.
+Its main figures against the targets of the sections above are these. The
+margin is the target less the figure, so a negative margin is a miss.
 
 .. list-table::
    :header-rows: 1
@@ -866,40 +866,40 @@ target less the figure, so a negative margin is a miss.
 
    * - figure
      - target
-     - r16
+     - r24
      - margin
    * - utilization of the core
      - 52% at the floorplan
-     - 55.7% routed, taps included
+     - 54.6% routed, taps included
      - a record
    * - static drop, VDD / VSS, at TT
      - 3%
-     - 2.66% / 2.40%
-     - 0.34 / 0.60 points
+     - 2.64% / 2.25%
+     - 0.36 / 0.75 points
    * - M6 / M7 tracks under the straps
      - 20% / 25%
      - 18.7% / 21.9%
      - 1.3 / 3.1 points
    * - core_clk insertion at SS, earliest to latest pin
      - none
-     - 268.2 to 340.0 ps
+     - 271.6 to 345.8 ps
      - none
    * - core_clk port registers from their mean arrival, SS
      - 30 ps
-     - 24.9 ps
-     - 5.1 ps
+     - 31.0 ps
+     - -1.0 ps
    * - clock pin slew at TT
      - 60 ps
-     - 47.9 ps
-     - 12.1 ps
+     - 49.3 ps
+     - 10.7 ps
    * - setup WNS at SS
      - 0
-     - +12.3 ps
-     - 12.3 ps
+     - +9.8 ps
+     - 9.8 ps
    * - hold WNS at FF
      - 0
-     - +2.9 ps
-     - 2.9 ps
+     - +3.9 ps
+     - 3.9 ps
    * - flops in scan chains 0 to 14, spread
      - 5%
      - 964 or 965, 0.1%
@@ -908,6 +908,9 @@ target less the figure, so a negative margin is a miss.
      - 32%
      - 0.5%
      - 31.5 points
+
+The core_clk port registers miss the plan's 30 ps by 1.0 ps. Sign-off holds
+them to 55.6 ps, which they meet.
 
 
 Model checking

@@ -252,6 +252,16 @@ modes. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - r24_release
+     - 32
+     - make signoff from a fresh clone of a32e034, SIGNOFF PASS, release 1.2
+     - +9.8
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 92,845
+     - 22,687
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

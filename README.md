@@ -10,11 +10,13 @@ one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros,
 on a die of 291.6 um by 146.88 um.
 
-![Routed iwe, closing run r16 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r16_closing/routed_small.png)
+![Routed iwe, release run r24 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r24_release/routed_small.png)
 
-Release 1.1 is commit 92ac380. Its design sources equal those of commit
-54aa0e4, which run r16 built with `make signoff` from a fresh clone to
-SIGNOFF PASS, and run r17 reproduced that verdict on a second machine.
+Release 1.2 is the commit that brought its row to the release table below.
+Its design sources equal those of commit a32e034, which run r24 built with
+`make signoff` from a fresh clone to SIGNOFF PASS, and `signoff run
+signoff/iwe.toml --release` on its results passed too. Release 1.1
+(commit 92ac380, run r16) stays buildable from its commit.
 
 The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review or a
@@ -26,41 +28,41 @@ of kept carry steps (commit ac48a23).
 
 ## Targets and results
 
-Every figure comes from the closing run r16, `make signoff` from a fresh
-clone of commit 54aa0e4, unless the table names another run. Figures that rest on
+Every figure comes from the release run r24, `make signoff` from a fresh
+clone of commit a32e034, unless the table names another run. Figures that rest on
 the macros' typical-only timing views are estimates at SS and FF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r16 | 54aa0e4 |
-| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r16 | 54aa0e4 |
-| bench runs on the RTL | all pass | 12 runs of 12; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r16 | 54aa0e4 |
-| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r16 | 54aa0e4 |
-| coverage of lines and branches | 90% | 99.8%, 99.5% | r16 | 54aa0e4 |
-| mutants caught (general, control) | 85%, 70% | 93.3% (28 of 30), 100% | r16 | 54aa0e4 |
+| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r24 | a32e034 |
+| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r24 | a32e034 |
+| bench runs on the RTL | all pass | 12 runs of 12; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r24 | a32e034 |
+| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r24 | a32e034 |
+| coverage of lines and branches | 90% | 99.8%, 99.5% | r24 | a32e034 |
+| mutants caught (general, control) | 85%, 70% | 93.3% (28 of 30), 100% | r24 | a32e034 |
 | stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` | 3610568 |
 | mutant 22 changes no qualified bridge output | proved | proved by k-induction, the one-stage synchronizer fails | `make core-reset-sync-proof` | ded64e6 |
-| setup WNS, func, SS / TT / FF | met | +12.3 / +205.0 / +268.0 ps | r16 | 54aa0e4 |
-| hold WNS, both modes, SS / TT / FF | met | +13.8 / +8.7 / +2.9 ps | r16 | 54aa0e4 |
-| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 24.9 ps | r16 | 54aa0e4 |
-| clock pin slew at TT | at most 60 ps | 47.9 ps | r16 | 54aa0e4 |
-| static IR drop, VDD / VSS | at most 3% | 2.66% / 2.40% | r16 | 54aa0e4 |
-| power at TT, the workload | a record | 108.3 mW, of which 81.8 mW macros and 26.5 mW logic | r16 | 54aa0e4 |
-| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r16 | 54aa0e4 |
-| router markers after the ECO | none | 0 | r16 | 54aa0e4 |
-| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r16 | 54aa0e4 |
-| slew, capacitance and fanout | within Liberty and the SDC | met | r16 | 54aa0e4 |
-| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r16 | 54aa0e4 |
-| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r16 own check | 54aa0e4 |
-| no shape above M7, signals on M2 to M7 | none | none | r16 own check | 54aa0e4 |
-| SLVT share | at most 32% of instances | 0.5% of logic cells | r16 own check | 54aa0e4 |
-| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r16 own check | 54aa0e4 |
-| unknown control outputs after reset | none | none | r16 own check | 54aa0e4 |
-| reset port to gated handshake output, SS | one core period with the output budget | 168.8 ps slack, worst (core_rst_n to rx_ready) | r16 own check | 54aa0e4 |
-| utilization of the core | 52% at the floorplan | 55.3% routed (55.7% with taps) | r16 own check | 54aa0e4 |
-| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized | r16 | 54aa0e4 |
-| placed instances, fillers excluded | a record | 97,658 | r16 | 54aa0e4 |
-| hold buffers in the final database | a record | 8,476 (7,801 at the tree, 638 at global route, 37 in the ECO), by `make hold-buffers` | r16 | 54aa0e4 |
+| setup WNS, func, SS / TT / FF | met | +9.8 / +202.1 / +267.4 ps | r24 | a32e034 |
+| hold WNS, both modes, SS / TT / FF | met | +7.1 / +8.7 / +3.9 ps | r24 | a32e034 |
+| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 31.0 ps, over the plan | r24 | a32e034 |
+| clock pin slew at TT | at most 60 ps | 49.3 ps | r24 | a32e034 |
+| static IR drop, VDD / VSS | at most 3% | 2.64% / 2.25% | r24 | a32e034 |
+| power at TT, the workload | below 108.3 mW (release 1.2) | 105.9 mW, of which 81.8 mW macros and 24.1 mW logic (clock 8.95, sequential 12.89, combinational 2.29 mW); release 1.1 108.3 mW with 26.5 mW logic | r24 | a32e034 |
+| hold buffers in the final database | at most 3,900 (release 1.2) | 3,788 (3,532 at the tree, 236 at global route, 20 in the ECO), by `make hold-buffers`; release 1.1 8,476 | r24 | a32e034 |
+| placed instances, fillers excluded | at most 94,000 (release 1.2) | 92,845; release 1.1 97,658 | r24 | a32e034 |
+| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r24 | a32e034 |
+| router markers after the ECO | none | 0 | r24 | a32e034 |
+| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r24 | a32e034 |
+| slew, capacitance and fanout | within Liberty and the SDC | met | r24 | a32e034 |
+| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r24 | a32e034 |
+| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r24 own check | a32e034 |
+| no shape above M7, signals on M2 to M7 | none | none | r24 own check | a32e034 |
+| SLVT share | at most 32% of instances | 0.5% of logic cells | r24 own check | a32e034 |
+| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r24 own check | a32e034 |
+| unknown control outputs after reset | none | none | r24 own check | a32e034 |
+| reset port to gated handshake output, SS | one core period with the output budget | 139.2 ps slack, worst (core_rst_n to host_rsp_ready) | r24 own check | a32e034 |
+| utilization of the core | 52% at the floorplan | 54.2% routed (54.6% with taps) | r24 own check | a32e034 |
+| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,772 synthesized | r24 | a32e034 |
 
 ## Releases
 
@@ -68,58 +70,47 @@ the macros' typical-only timing views are estimates at SS and FF.
 |---|---|---|---|---|
 | 1.0 | 615d916 | r15 | SIGNOFF FAIL, also with `--release` | first hand-off; two rows stayed open, setup at SS (-6.9 ps on 7 endpoints) and clock pin slew at TT (66.7 ps against 60 ps) |
 | 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
+| 1.2 | the commit that added this row | r24 | SIGNOFF PASS, also with `--release` | the same RTL, outline, floorplan, power grid, margins and limits as 1.1; scan chains stitched along the clock tree, synthesis buffers removed before global placement, the ECO on sign-off's port reference and BUFx6f leaf drivers took the hold buffers from 8,476 to 3,788, the placed instances from 97,658 to 92,845 and power at TT from 108.3 to 105.9 mW |
 
-Release 1.1's design sources equal those of 54aa0e4, the commit that r16
-built. This command compares them and prints nothing.
+Each release's design sources equal those of the commit that its run
+built. This command compares release 1.1's and prints nothing.
 
     git diff --stat 54aa0e4 92ac380 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
-CI's side-by-side halves came after the release, in commit ead1f6e, and
+CI's side-by-side halves came after release 1.1, in commit ead1f6e, and
 change no stage of the flow.
 
 A release is rebuilt by checking out its commit and running `make signoff`
-from an empty build folder. Later releases leave release 1.1 buildable from
-its commit. r16 took 5 h 20 min on 12 threads, and r17 took 2 h 45 min on
-12 threads on a second machine of the same kind. The records are
-runs/r15_release.rst, runs/r16_closing.rst and runs/r17_reproduction.rst.
+from an empty build folder. Release 1.1 stays buildable from its commit.
+On 12 threads r16 took 5 h 20 min, r17 2 h 45 min on a second machine of
+the same kind, and r24 3 h 53 min. The records are runs/r15_release.rst,
+runs/r16_closing.rst, runs/r17_reproduction.rst and runs/r24_release.rst.
+The runs that led to release 1.2 are recorded in runs/r18_scan_order.rst to
+runs/r23_leaf_drivers.rst.
 
 ## Open items
 
-Release 1.1 has no open sign-off row. The flow at the head of main differs
-from release 1.1's, and signoff/pending holds the two rows that its run r20
-left open. What stays open or unchecked is listed here.
+Release 1.2 has no open sign-off row, and signoff/pending is empty. What
+stays open or unchecked is listed here.
 
-- Release 1.2 is not made. Run r20, `make signoff SIGNOFF_ARGS=--record`
-  from a fresh clone of commit 077939e on 12 threads, carried the scan chains
-  stitched along the clock tree (commits 2e0a31a and 077939e) and the
-  synthesis buffers removed ahead of global placement (commit e9e5f43). Its
-  verdict is SIGNOFF FAIL on hold at FF, -0.16 ps on two input port paths
-  (rx_data[53] to u_key_check.u_rx_buffer.entry_data[1][53]) in both modes,
-  and every other check passed (runs/r20_release.rst). The ECO had read the
-  SDC before the extracted parasitics, so the port budgets' reference
-  register stood 3.3 ps late at FF and the ECO saw +3.2 ps on those paths.
-  The ECO now reads the SDC after them (commit 38e599c). Run r22 took that
-  fix from r20's routed database through the ECO and the finishing stage,
-  and the nine sign-off checks that it ran passed, timing among them, with
-  hold at FF at +3.3 ps in both modes (runs/r22_eco_reference.rst). A fresh clone's `make signoff`
-  with the fix has not been made, so the `signoff run --release` step was
-  not run either.
-- r20 against the release 1.2 targets: 3,161 hold buffers in the final
-  database (r16 8,476, target at most 3,900), 92,214 placed instances (r16
-  97,658, target at most 94,000) and 16 scan chains within 5%. Power at TT on
-  the workload is 108.3616 mW, of it 26.55 mW logic, against r16's
-  108.3145 mW and 26.49 mW, which misses the target of below 108.3 mW. The
-  combinational power fell by 30 uW with the hold buffers, and the clock tree
-  took 84 uW more on the new placement. The clock tree's power on the new
-  placement has not been studied.
-- In r20 the core_clk port registers lie 35.8 ps from the mean arrival at
-  SS, within sign-off's 55.6 ps and over the plan's 30 ps (r16 24.9 ps).
-- Hold at FF has 2.9 ps of margin inside the block (r16). Hold at the chip's
+- In r24 the core_clk port registers lie 31.0 ps from the mean arrival at
+  SS, within sign-off's 55.6 ps and 1.0 ps over the plan's 30 ps (r16
+  24.9 ps, r20 35.8 ps).
+- Setup at SS has 9.8 ps of margin in r24, 2.5 ps less than in release 1.1.
+- Hold at FF has 3.9 ps of margin inside the block (r24). Hold at the chip's
   top, with the block's views or flat, was not analysed.
+- The BUFx6f leaf drivers cost 583 hold buffers at the tree stage, because
+  their registers see the clock earlier than those of the wide leaves, which
+  keep the BUFx12 (runs/r23_leaf_drivers.rst). That cost was not recovered,
+  the cause was reasoned from the buffers' input capacitance and not measured
+  level by level, and the BUFx4 was not run through the flow.
+- Release 1.2 was built once. No second run has reproduced it.
+- The walk's order of leaves was not optimised, and 1,420 scan links still
+  join two clock leaves.
 - The locked [power] macro_mw values are added by signoff to the macros'
   own Liberty power, so the static drop analysis takes 81.8 mW of macro power
   where the requirement takes 34 mW for the macros in all. The analysis is
-  therefore the harder case, and r16 passes under it.
+  therefore the harder case, and r24 passes under it.
 - Mutant 11 arms the register side before its synchronizer has refilled,
   which shows only with a core reset shorter than the specified 80 ns minimum.
   No test from the specification kills it.
@@ -201,7 +192,7 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 | `make model` | the two Murphi models, each under five minutes |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine and 4 h 41 min in r20 |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20 and 3 h 53 min in r24 |
 | `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
 | `make hold-study` | adds FF hold slack with and without the hold buffers, and the placement estimate against extraction, in build/hold/report.txt |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
