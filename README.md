@@ -139,7 +139,8 @@ stays open or unchecked is listed here.
   and [6], which pass 20,000 random cycles.
 - CI misses its aim of 20 minutes. It took 1,866 s (31 min) on a fresh
   clone of commit e20cc7c with its halves side by side and the machine
-  otherwise idle, and its flow half
+  otherwise idle, and 1,537 s (26 min) on a fresh clone of commit 6371db0
+  with an empty HOME, the source half ending after 250 s. The flow half
   alone sets that time. Global placement still takes 15 minutes of it on 6
   threads, most of it in the resizer's timing-driven iterations, and
   synthesis 8 minutes.
