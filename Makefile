@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include flow/base.mk
 include model/model.mk
 include scripts/simulation.mk
 include scripts/layout_checks.mk

@@ -1,0 +1,20 @@
+# Release 1.2's final database, the start of the functional ECO, is built from release 1.2's own
+# commit in a folder of its own. It stops at the final database and writes no views.
+base_commit = f9c2faa1477704b32633e85426f522ab75133d4b
+base_build = $(flow_build)/base
+base_results = $(base_build)/iwe
+base_threads = 12
+
+.PHONY: base
+
+base: $(base_results)/6_final.odb
+
+$(base_build)/source/Makefile:
+	rm -rf $(base_build)/source
+	mkdir -p $(base_build)/source
+	git archive $(base_commit) | tar -x -C $(base_build)/source
+
+# The release's own make decides what is out of date, by the hashes in its stamps.
+$(base_results)/6_final.odb: $(base_build)/source/Makefile flow-force
+	$(MAKE) --no-print-directory -C $(base_build)/source finish \
+		flow_build=$(abspath $(base_build)) flow_threads=$(base_threads)
