@@ -102,6 +102,7 @@ module iwe_key_check
   logic beyond_unsolicited;
   logic within_account;
   logic read_accepted;
+  logic read_empty;
 
   logic stage4_write_back;
   logic [31:0] stage4_account;
@@ -326,6 +327,12 @@ module iwe_key_check
 
   assign read_accepted = stage3_key_accepted & within_bound & beyond_unsolicited & (stage3_repeat | within_account);
 
+  // A READ of length 0 is served without any check, as the InfiniBand
+  // specification's compliance statement C9-88 asks. It is not accepted in
+  // the sense above, so it writes back no task context and forwards no
+  // account.
+  assign read_empty = stage3_length == '0;
+
   // stage 4: request to the responder and account write-back
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -336,12 +343,12 @@ module iwe_key_check
     end else begin
       service_valid <= stage3_valid & (stage3_read | stage3_key_accepted);
       stage4_write_back <= stage3_valid & stage3_read & ~stage3_repeat & read_accepted;
-      read_rejected_event <= stage3_valid & stage3_read & ~read_accepted;
+      read_rejected_event <= stage3_valid & stage3_read & ~read_accepted & ~read_empty;
       response_dropped_event <= stage3_valid & ~stage3_read & ~stage3_key_accepted;
     end
     if (!stage3_read) begin
       service_request.kind <= SERVICE_RETIRE;
-    end else if (read_accepted) begin
+    end else if (read_accepted | read_empty) begin
       service_request.kind <= SERVICE_READ;
     end else begin
       service_request.kind <= SERVICE_NAK;

@@ -106,7 +106,9 @@ module iwe_tx_framer
       frame_in.last_bytes = (tail_bytes == 5'd0) ? 6'd32 : {1'b0, tail_bytes};
     end else if (frame.kind == PACKET_RESPONSE) begin
       frame_in.staging_beats = response_beats;
-      frame_in.last_bytes = (tail_bytes == 5'd0) ? 6'd32 : {1'b0, tail_bytes};
+      if (frame.length != '0) begin
+        frame_in.last_bytes = (tail_bytes == 5'd0) ? 6'd32 : {1'b0, tail_bytes};
+      end
     end
   end
 
@@ -197,7 +199,9 @@ module iwe_tx_framer
       overlay <= (frame_head.kind == PACKET_PDU);
       case (frame_head.kind)
         PACKET_PDU: phase <= BEAT_HEADER_0;
-        PACKET_RESPONSE: phase <= BEAT_BODY;
+        // A READ response with no data has no staging beat to end its body,
+        // so it takes the one-beat phase of a NAK.
+        PACKET_RESPONSE: phase <= (frame_head.staging_beats == '0) ? BEAT_NAK : BEAT_BODY;
         default: phase <= BEAT_NAK;
       endcase
     end else if (beat_commit) begin
