@@ -10,15 +10,16 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
-include flow/base.mk
 include model/model.mk
 include scripts/simulation.mk
 include scripts/layout_checks.mk
 include scripts/formal.mk
 include scripts/hold_study.mk
 
+# The package's HOST_READ_MAX states the host read limit and no unit reads it, which Verilator 5.046
+# reports as an unused parameter.
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-MODDUP -Irtl \
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-MODDUP -Irtl \
 		$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 		macros/*.sv --top-module iwe
 
@@ -30,9 +31,12 @@ bench:
 function:
 	signoff run signoff/iwe.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# the reference model replays the workload run's transcript
+# The reference model replays the transcripts of the workload run and of the run with the READs
+# of length 0. A run without a log is named as missing, so the target fails.
+transcript_runs = workload zero_length_order
+
 transcript: model-transcript
-	python3 model/check_transcript.py $(firstword $(wildcard build/signoff/function/bench/*workload*.log build/signoff/bench/bench/*workload*.log))
+	python3 model/check_transcript.py $(foreach run,$(transcript_runs),$(firstword $(wildcard build/signoff/function/bench/*$(run)*.log build/signoff/bench/bench/*$(run)*.log) missing-$(run)-log))
 
 # CI runs its two halves side by side, each on its own threads, and fails if either fails. The
 # flow half stops at global placement.

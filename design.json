@@ -72,14 +72,14 @@
       "+test=workload",
       "+test=latency",
       "+test=read_hazards,forwarding",
-      "+test=errors",
+      "+test=errors,zero_length_order,zero_length_keys,zero_length_wrong_qp,zero_length_limits",
       "+test=pdus,large_segments",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets",
       "+test=backpressure",
       "+test=registers",
-      "+test=random +seed=1",
+      "+test=random,zero_length_traffic +seed=1",
       "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"

@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. The first
-fourteen rows are the faults that the review showed. The last five rows are
-cases found on a second reading of the plan. Every fix is part of the
-specification, and each row names the bench run, sign-off check or model that
-covers it.
+fourteen rows are the faults that the review showed. The next five rows are
+cases found on a second reading of the plan. The last four rows come from the
+review of the plan for release 1.3, a functional ECO on release 1.2 that
+serves a READ of length 0, which read that plan against the requirements and
+the design as built. Every fix is part of the specification, and each row
+names the bench run, sign-off check, model or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +163,61 @@ covers it.
      - Four-phase level handshake everywhere.
      - test=apb_reset (APB reset alone after an odd and an even number of
        accesses, each followed by an access that must work)
+   * - Accepting length 0 by widening the check's accept term also starts
+       the task context write-back, which takes its QP from the request.
+       Task 5 belongs to QP 1, and a READ of length 0 with its R_Key arrives
+       on QP 3. The task's QP becomes 3, its SCSI Response on QP 1 fails
+       check b, and the task is never retired. With a stale key the
+       write-back overwrites a task that intake has just filled.
+     - serious
+     - Only the service kind handed to the responder and the READ_REJECTED
+       pulse change. The task context write-back and the account forwarding
+       keep the function of release 1.2, so a READ of length 0 writes no
+       task context.
+     - test=zero_length_wrong_qp (a READ of length 0 on another QP at rx
+       gaps of 0 to 3 cycles, then the task's Response on its own QP, a READ
+       that fills the EDTL exactly and reuse of the task index),
+       test=zero_length_keys (forged keys, the stale key of a freed task,
+       and the stale and the new key of the task that intake is filling, at
+       14 delays behind its command)
+   * - The framer counts no staging beats for a READ response of length 0
+       and enters its body phase, which ends only at a count of 1. Behind
+       another QP's 4 KiB response it sends that QP's staged beats as its own
+       and the count wraps, so every later packet leaves inside one endless
+       response. With staging empty, tx stops for good.
+     - serious
+     - A READ response with no staging beats takes the one-beat phase of a
+       NAK, with 0 valid bytes.
+     - test=zero_length_traffic in the run with test=random and seed 1
+       (bursts of READs of length 0 back to back on rx for QPs 16 to 31
+       behind the 4 KiB packets of aligned traffic on QPs 0 to 15, then in
+       unaligned traffic with errors, with at least one empty response in
+       the cycle after a 4 KiB packet of another QP), test=zero_length_order
+       (READs of length 0 between data READs of one task at MTU 256 and
+       4,096)
+   * - Rebuilding the base with ``make signoff`` of release 1.2 adds its
+       views, sign-off command and own checks (67 min in r24) before the
+       ECO's own synthesis, patch, route, timing ECO, views, sign-off and own
+       checks (about 2 h 20 min). A fresh-clone run then takes more than 6 h
+       on a slower machine.
+     - serious
+     - The base stops at the final database and is compared with r24 on the
+       flow's figures. The limit of 6 h is stated for 12 threads on the
+       15-core machine.
+     - the fresh-clone make signoff of release 1.3, with its time by stage
+       in the run record
+   * - The bench accepts a READ only if its length is not 0. The READs of
+       length 0 that the traffic runs with errors send at random are judged
+       by that rule too, so changing only the directed case leaves those
+       runs failing.
+     - minor
+     - The scoreboard's acceptance rule and expected transmit stream follow
+       the specification. A READ of length 0 is accepted whatever its key,
+       QP, address and account, expects one READ response with both marks
+       and 0 valid bytes in one beat, changes no account and is not counted
+       in READ_REJECTED.
+     - ``make bench``, all runs. test=errors, the five zero_length tests
+       and every run with traffic errors send READs of length 0.
 
 The review found no fault in the following. Each stage of the READ service
 pipeline fits the 1,111 ps cycle at SS, with compare and select the tightest at

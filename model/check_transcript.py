@@ -134,6 +134,9 @@ def run(path, num_qp, allow_pending):
     except (Mismatch, TranscriptError) as error:
         print(f"{path}: {error}")
         return False
+    except OSError as error:
+        print(f"{path}: {error.strerror}")
+        return False
     summary = " ".join(f"{name}={value}" for name, value in counters.items())
     print(f"{path}: {packets} packets match the reference model ({summary})")
     return True

@@ -156,7 +156,7 @@ class Command:
 
 @dataclass
 class ReadService:
-    command: Command
+    command: Command | None
     psn: int
     offset: int
     remaining: int
@@ -315,6 +315,14 @@ class IweModel:
         length = field_bits(beat0, 72, 32)
         address = field_bits(beat1, 0, 64)
 
+        # A READ of length 0 is answered with one empty READ response whatever
+        # its key, QP, address and account (InfiniBand Architecture
+        # Specification, Volume 1, C9-88), so the task that it names does not
+        # matter and is left as it was.
+        if length == 0:
+            self.lists[qp].append(ReadService(None, psn, 0, 0, source))
+            return
+
         named = self.by_key_tag.get(r_key >> 8)
         if named is not None and named.task is None and self.could_hold(named, r_key & 0xFF):
             raise Mismatch(f"{source}: READ names command {named.number} before its SCSI Command PDU was sent")
@@ -420,7 +428,7 @@ class IweModel:
                 int(head.packet == 0),
                 int(length == head.remaining),
                 0,
-                head.command.buffer_bytes(head.offset, length),
+                head.command.buffer_bytes(head.offset, length) if length else b"",
             )
             what = f"READ response packet {head.packet} of the READ at {head.source}"
             self.compare_response(expected, packet, source, what)

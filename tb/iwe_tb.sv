@@ -1303,12 +1303,14 @@ module iwe_tb;
     read(t, 65000, 537, 1'b1, 0);
     read(t, 8191, 100, 1'b0, 0);
     read(t, 0, 100, 1'b1, 0);
-    read(t, 8192, 0, 1'b0, 0);
-    read(t, 8192, 0, 1'b1, 0);
     read_raw(20, u_scoreboard.r_key_of(t), u_scoreboard.tasks[t].base + 64'd8192, -1, 1'b0, 0);
     read_on(21, t, 8192, 100, 0);
     read_on(outside_qp(0), t, 8192, 100, 0);
     read_on(127, t, 8192, 100, 0);
+
+    // READs of length 0 are served and leave the account for the whole buffer
+    read(t, 8192, 0, 1'b0, 0);
+    read(t, 8192, 0, 1'b1, 0);
     read(t, 8192, 57344, 1'b0, 0);
     read(t, 8192, 1, 1'b0, 0);
     read(t, 65535, 1, 1'b1, 0);
@@ -1369,6 +1371,339 @@ module iwe_tb;
       wait_idle(20000);
       check_registers();
     end
+  endtask
+
+  // A READ of length 0 is answered in its QP's order with one empty READ
+  // response whatever its key, as compliance statement C9-88 of the
+  // InfiniBand Architecture Specification, Volume 1, asks. It leaves its task
+  // and READ_REJECTED as they were.
+
+  task automatic expect_rejected(int count);
+    wait_idle(20000);
+    expect_register(12'h018, 32'(count));
+  endtask
+
+  // between data READs of one task, at every rx spacing and at two MTUs
+  task automatic test_zero_length_order();
+    command_t c;
+    int t;
+    int t2;
+    int rejected;
+    watchdog_ns = 100000.0;
+    apb_write(12'h018, '0);
+    rejected = 0;
+    set_qp(25, 1, 1'b1);
+    for (int gap = 0; gap < 4; gap++) begin
+      c = make_command(24, 65536, 8192, 8192, 4, 0, 1'b0);
+      command_and_wait(c, t);
+      c = make_command(25, 16384, 0, 4096, 2, 0, 1'b0);
+      command_and_wait(c, t2);
+
+      // A takes the account to 40960, B would exceed it by one byte and C
+      // fills the EDTL exactly, with READs of length 0 on both QPs between
+      read(t, 8192, 32768, 1'b0, 0);
+      read(t2, 0, 1000, 1'b0, gap);
+      read(t, 8192, 0, 1'b0, gap);
+      read(t2, 1000, 0, 1'b0, gap);
+      read(t, 8192, 24577, 1'b0, gap);
+      read(t, 40960, 0, 1'b0, gap);
+      read(t2, 1000, 3000, 1'b0, gap);
+      read(t, 40960, 24576, 1'b0, gap);
+      read(t, 65536, 0, 1'b0, gap);
+      read(t, 65535, 1, 1'b0, gap);
+      read(t2, 16384, 0, 1'b0, gap);
+      read(t, 8192, 4096, 1'b1, gap);
+      read(t2, 4000, 12384, 1'b0, gap);
+      read(t2, 0, 1, 1'b0, gap);
+      read(t2, 0, 0, 1'b0, gap);
+      respond(t, gap);
+      respond(t2, gap);
+      rejected += 3;
+      wait_idle(20000);
+    end
+    set_qp(25, 5, 1'b1);
+    expect_rejected(rejected);
+  endtask
+
+  // forged keys, the stale key of a freed task, and the keys of a task that
+  // intake is filling
+  task automatic test_zero_length_keys();
+    command_t c;
+    int t;
+    int t2;
+    int filling;
+    int other_qp;
+    int rejected;
+    logic [31:0] old_key;
+    logic [63:0] old_base;
+    logic [31:0] new_key;
+    watchdog_ns = 150000.0;
+    apb_write(12'h018, '0);
+    apb_write(12'h01C, '0);
+    rejected = 0;
+
+    // forged keys naming a task in service, on its QP and on another
+    c = make_command(26, 65536, 8192, 8192, 4, 0, 1'b0);
+    command_and_wait(c, t);
+    read(t, 8192, 16384, 1'b0, 0);
+    read_raw(26, {FORGED_KEY_BASE | 24'(random32()), 8'(t)}, random64(), 0, 1'b0, 0);
+    read_raw(27, {FORGED_KEY_BASE | 24'(random32()), 8'(t)}, u_scoreboard.tasks[t].base + 64'd8192, 0, 1'b0, 0);
+    read_raw(26, {FORGED_KEY_BASE, 8'(t + 1)}, 64'd0, 0, 1'b1, 0);
+    read(t, 24576, 40960, 1'b0, 0);
+    read(t, 65535, 1, 1'b0, 0);
+    rejected++;
+    old_key = u_scoreboard.r_key_of(t);
+    old_base = u_scoreboard.tasks[t].base;
+    respond(t, 0);
+    wait_idle(20000);
+
+    // the stale key of the freed task, before and after the index is reused
+    read_raw(26, old_key, old_base + 64'd8192, 0, 1'b0, 0);
+    read_raw(27, old_key, old_base + 64'd8192, 0, 1'b1, 0);
+    wait_idle(20000);
+    c = make_command(27, 65536, 8192, 8192, 4, 0, 1'b0);
+    command_and_wait(c, t2);
+    if (t2 != t) begin
+      fail($sformatf("the freed task %0d was not reused, the command got task %0d", t, t2));
+    end
+    read_raw(26, old_key, old_base + 64'd8192, 0, 1'b0, 0);
+    read_raw(27, old_key, old_base + 64'd8192, 0, 1'b0, 0);
+    read_raw(27, old_key, old_base + 64'd8192, 100, 1'b0, 0);
+    read(t2, 8192, 57344, 1'b0, 0);
+    read(t2, 8192, 1, 1'b0, 0);
+    rejected += 2;
+    respond(t2, 0);
+    wait_idle(20000);
+
+    // The next command takes the lowest free task. READs of length 0 with
+    // that task's stale key on another QP and with the key it is about to
+    // get follow the command at each delay that lets the intake write meet
+    // their check read.
+    for (int delay = 0; delay < 14; delay++) begin
+      filling = u_scoreboard.lowest_free_task();
+      old_key = u_scoreboard.r_key_of(filling);
+      new_key = {u_scoreboard.key_counter, 8'(filling)};
+      c = make_command(26 + delay % 2, 65536, 8192, 8192, 4, 0, 1'b0);
+      other_qp = 27 - delay % 2;
+      send_command(c);
+      cycles(delay);
+      read_raw(other_qp, old_key, random64(), 0, 1'b0, 0);
+      read_raw(int'(c.qp), new_key, c.tagged_base + 64'd8192, 0, 1'b0, 0);
+      read_raw(other_qp, new_key, c.tagged_base + 64'd8192, 0, 1'b0, 0);
+      wait_task(c.host_tag, t2);
+      if (t2 != filling) begin
+        fail($sformatf("the command got task %0d, the lowest free task was %0d", t2, filling));
+      end
+      read(t2, 8192, 57344, 1'b0, 0);
+      read(t2, 8192, 1, 1'b0, 0);
+      rejected++;
+      respond(t2, 0);
+      wait_idle(20000);
+    end
+    expect_rejected(rejected);
+    expect_register(12'h01C, '0);
+  endtask
+
+  // A READ of length 0 on a QP other than its task's leaves the task's QP as
+  // it was, so the task's Response retires it and the index is reused.
+  task automatic test_zero_length_wrong_qp();
+    command_t c;
+    int t;
+    int t2;
+    int rejected;
+    watchdog_ns = 100000.0;
+    apb_write(12'h018, '0);
+    apb_write(12'h01C, '0);
+    rejected = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        c = make_command(5, 65536, 8192, 8192, 4, 0, 1'b0);
+        command_and_wait(c, t);
+        read(t, 8192, 4096, 1'b0, 0);
+        read_on(9, t, 12288, 0, gap);
+        if (pattern == 1) begin
+          read(t, 12288, 4096, 1'b0, gap);
+          read_on(9, t, 16384, 4096, gap);
+          read(t, 16384, 49152, 1'b0, gap);
+          read(t, 16384, 1, 1'b0, gap);
+          rejected += 2;
+        end
+        respond(t, gap);
+        read_on(9, t, 12288, 0, gap);
+        wait_idle(20000);
+        c = make_command(9, 65536, 8192, 8192, 4, 0, 1'b0);
+        command_and_wait(c, t2);
+        if (t2 != t) begin
+          fail($sformatf("task %0d was not retired by its Response on QP 5, the next command got task %0d", t, t2));
+        end
+        read(t2, 8192, 57344, 1'b0, 0);
+        read(t2, 8192, 1, 1'b0, 0);
+        rejected++;
+        respond(t2, 0);
+        wait_idle(20000);
+      end
+    end
+    expect_rejected(rejected);
+    expect_register(12'h01C, '0);
+  endtask
+
+  // the repeat bit, offsets outside the buffer, PSN 0xFFFFFF, a disabled QP
+  // and a full inbound READ queue
+  task automatic test_zero_length_limits();
+    command_t c;
+    int t;
+    int t2;
+    int rejected;
+    int waited;
+    int held;
+    int length;
+    longint fetched;
+    watchdog_ns = 150000.0;
+    apb_write(12'h018, '0);
+    rejected = 0;
+
+    // any offset, with and without the repeat bit
+    c = make_command(28, 65536, 8192, 8192, 4, 0, 1'b0);
+    command_and_wait(c, t);
+    read(t, 8192, 0, 1'b1, 0);
+    read(t, 100, 0, 1'b0, 0);
+    read(t, 0, 0, 1'b1, 0);
+    read(t, 8191, 0, 1'b0, 0);
+    read_raw(28, u_scoreboard.r_key_of(t), u_scoreboard.tasks[t].base - 64'd1, 0, 1'b0, 0);
+    read_raw(28, u_scoreboard.r_key_of(t), u_scoreboard.tasks[t].base - 64'h1_0000_0000, 0, 1'b1, 0);
+    read_raw(28, u_scoreboard.r_key_of(t), u_scoreboard.tasks[t].base + 64'h1_0000_2000, 0, 1'b0, 0);
+    read(t, 65537, 0, 1'b0, 0);
+
+    // PSN 0xFFFFFF, alone and after a READ that ends there
+    next_psn[28] = 24'hFFFFFF;
+    read(t, 8192, 0, 1'b0, 0);
+    read(t, 8192, 8192, 1'b0, 0);
+    next_psn[28] = 24'hFFFFFE;
+    read(t, 16384, 8192, 1'b0, 0);
+    read(t, 16384, 0, 1'b1, 0);
+    next_psn[28] = 24'hFFFFFF;
+    read(t, 24576, 0, 1'b1, 0);
+    read(t, 24576, 40960, 1'b0, 0);
+    read(t, 65535, 1, 1'b0, 0);
+    rejected++;
+    respond(t, 0);
+    wait_idle(20000);
+
+    // a disabled QP keeps them in its list until it is enabled again
+    c = make_command(29, 65536, 0, 4096, 2, 0, 1'b0);
+    command_and_wait(c, t);
+    set_qp(29, 5, 1'b0);
+    read(t, 0, 0, 1'b0, 0);
+    read(t, 0, 5000, 1'b0, 0);
+    read_raw(29, {FORGED_KEY_BASE, 8'(t)}, random64(), 0, 1'b0, 0);
+    read(t, 5000, 0, 1'b1, 0);
+    cycles(1500);
+    if (u_scoreboard.pending_entries(29) != 4) begin
+      fail($sformatf("QP 29 sent %0d of its 4 packets while it was disabled", 4 - u_scoreboard.pending_entries(29)));
+    end
+    set_qp(29, 5, 1'b1);
+    wait_idle(20000);
+    read(t, 5000, 60536, 1'b0, 0);
+    read(t, 5000, 1, 1'b0, 0);
+    rejected++;
+    respond(t, 0);
+    wait_idle(20000);
+
+    // A full inbound READ queue holds them at rx like any other READ. With
+    // QP 30 disabled, 100 data READs and 28 of length 0 fill it, and 12 more
+    // for QPs 30 and 31 must wait.
+    c = make_command(30, 65536, 0, 4096, 2, 0, 1'b0);
+    command_and_wait(c, t2);
+    set_qp(30, 5, 1'b0);
+    fetched = 0;
+    for (int i = 0; i < 100; i++) begin
+      length = random_range(1, 64);
+      read(t2, longint'(i) * 64, length, 1'b0, 0);
+      fetched += longint'(length);
+    end
+    for (int i = 0; i < 28; i++) begin
+      read(t2, longint'(random_range(0, 65536)), 0, chance(30), 0);
+    end
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 0) begin
+        read(t2, 6400 + longint'(i) * 10, 10, 1'b0, 0);
+        fetched += 10;
+      end else if (i % 3 == 1) begin
+        read(t2, longint'(random_range(0, 65536)), 0, 1'b0, 0);
+      end else begin
+        read_raw(31, {FORGED_KEY_BASE | 24'(random32()), 8'(t2)}, random64(), 0, 1'b0, 0);
+      end
+    end
+    waited = 0;
+    while (u_scoreboard.entries_total() < 128 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(100);
+    held = u_scoreboard.entries_total();
+    cycles(600);
+    if (held < 128 || u_scoreboard.entries_total() != held || u_transport.events_waiting() == 0) begin
+      fail($sformatf("rx took %0d READs with QP 30 disabled and %0d more later, the queue of 128 must hold it off", held,
+                     u_scoreboard.entries_total() - held));
+    end
+    set_qp(30, 2, 1'b1);
+    wait_idle(40000);
+    read(t2, 0, 65536 - int'(fetched), 1'b0, 0);
+    read(t2, 0, 1, 1'b0, 0);
+    rejected++;
+    respond(t2, 0);
+    set_qp(30, 5, 1'b1);
+    expect_rejected(rejected);
+  endtask
+
+  // READs of length 0 on QPs 16 to 31, back to back on rx, naming tasks in
+  // service on other QPs or with forged keys
+  function automatic void zero_length_burst(int count);
+    int t;
+    logic [31:0] key;
+    for (int i = 0; i < count; i++) begin
+      t = random_range(0, 15);
+      key = chance(50) ? u_scoreboard.r_key_of(t) : {FORGED_KEY_BASE | 24'(random32()), 8'(t)};
+      read_raw(16 + random_range(0, 15), key, chance(50) ? u_scoreboard.tasks[t].base + 64'(random32()) : random64(), 0,
+               chance(20), 0);
+    end
+  endfunction
+
+  // at full rate behind the 4 KiB packets of aligned traffic on QPs 0 to 15,
+  // then in unaligned traffic with errors
+  task automatic test_zero_length_traffic();
+    int answered;
+    int behind_full;
+    watchdog_ns = 200000.0;
+    answered = u_scoreboard.empty_responses_sent;
+    behind_full = u_scoreboard.empty_behind_full;
+    for (int q = 0; q < qp_count; q++) begin
+      set_qp(q, 5, 1'b1);
+    end
+    traffic_defaults();
+    traffic_aligned = 1'b1;
+    traffic_awaiting_max = 6;
+    traffic_backlog = 48;
+    traffic_for(2000);
+    for (int burst = 0; burst < 20; burst++) begin
+      zero_length_burst(random_range(4, 8));
+      traffic_for(random_range(400, 1000));
+    end
+    traffic_aligned = 1'b0;
+    traffic_error_percent = 20;
+    for (int burst = 0; burst < 20; burst++) begin
+      zero_length_burst(random_range(4, 8));
+      traffic_for(random_range(400, 1000));
+    end
+    traffic_drain(60000);
+    answered = u_scoreboard.empty_responses_sent - answered;
+    behind_full = u_scoreboard.empty_behind_full - behind_full;
+    $display("zero_length_traffic: %0d READs of length 0 answered, %0d of them straight behind a 4 KiB packet of another QP",
+             answered, behind_full);
+    if (behind_full == 0) begin
+      fail("no READ of length 0 was answered straight behind a 4 KiB packet of another QP");
+    end
+    check_registers();
   endtask
 
   // PDUs of every shape, the 256-task limit, and packets back to back
@@ -2468,6 +2803,11 @@ module iwe_tb;
         "read_hazards": test_read_hazards();
         "forwarding": test_forwarding();
         "errors": test_errors();
+        "zero_length_order": test_zero_length_order();
+        "zero_length_keys": test_zero_length_keys();
+        "zero_length_wrong_qp": test_zero_length_wrong_qp();
+        "zero_length_limits": test_zero_length_limits();
+        "zero_length_traffic": test_zero_length_traffic();
         "pdus": test_pdus();
         "large_segments": test_large_segments();
         "core_reset": test_core_reset();
@@ -2484,8 +2824,9 @@ module iwe_tb;
     check_registers();
     u_scoreboard.final_check();
     ending = 1'b1;
-    $display("bench end: %0d packets, %0d NAKs, %0d READs served, %0d tx beats, %0d core cycles",
-             u_scoreboard.packets_sent, u_scoreboard.naks_sent, u_scoreboard.reads_accepted, u_scoreboard.tx_beats, core_cycle);
+    $display("bench end: %0d packets, %0d NAKs, %0d READs served and %0d of length 0, %0d tx beats, %0d core cycles",
+             u_scoreboard.packets_sent, u_scoreboard.naks_sent, u_scoreboard.reads_accepted,
+             u_scoreboard.empty_reads_accepted, u_scoreboard.tx_beats, core_cycle);
     if (u_scoreboard.errors == 0) begin
       $display("BENCH PASS");
     end else begin

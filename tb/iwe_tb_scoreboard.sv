@@ -231,6 +231,11 @@ module iwe_tb_scoreboard
   int packets_sent;
   int naks_sent;
   int reads_accepted;
+  int empty_reads_accepted;
+  int empty_responses_sent;
+  int empty_behind_full;
+  logic [63:0] full_response_end;
+  int full_response_qp;
 
   function automatic void fail(string message);
     if (errors < 10) begin
@@ -308,6 +313,11 @@ module iwe_tb_scoreboard
     packets_sent = 0;
     naks_sent = 0;
     reads_accepted = 0;
+    empty_reads_accepted = 0;
+    empty_responses_sent = 0;
+    empty_behind_full = 0;
+    full_response_end = '0;
+    full_response_qp = -1;
     forget();
   end
 
@@ -399,6 +409,16 @@ module iwe_tb_scoreboard
   function automatic int task_of_started_tag(logic [23:0] host_tag);
     for (int t = 0; t < TASKS; t++) begin
       if (tasks[t].state != TASK_FREE && tasks[t].host_tag == host_tag) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the index that the block gives the next accepted command, once idle
+  function automatic int lowest_free_task();
+    for (int t = 0; t < TASKS; t++) begin
+      if (tasks[t].state == TASK_FREE) begin
         return t;
       end
     end
@@ -635,14 +655,21 @@ module iwe_tb_scoreboard
       accept = tasks[t].state == TASK_ACTIVE && tasks[t].key_tag == r_key[31:8];
       accept = accept && int'(tasks[t].qp) == q;
       accept = accept && address >= tasks[t].base && offset < 64'h1_0000_0000;
-      accept = accept && length != 0 && offset + 64'(length) <= 64'(tasks[t].edtl);
+      accept = accept && offset + 64'(length) <= 64'(tasks[t].edtl);
       accept = accept && offset >= 64'(tasks[t].unsolicited);
       if (accept && !repeat_bit) begin
         accept = tasks[t].account + {1'b0, length} <= {1'b0, tasks[t].edtl};
       end
       e = '0;
       e.psn = psn;
-      if (accept) begin
+
+      // A READ of length 0 is answered with one empty READ response whatever
+      // its key, QP, address and account, and leaves its task as it was.
+      if (length == 0) begin
+        e.is_nak = 1'b0;
+        e.first = 1'b1;
+        empty_reads_accepted++;
+      end else if (accept) begin
         if (!repeat_bit) begin
           tasks[t].account = tasks[t].account + {1'b0, length};
         end
@@ -965,6 +992,17 @@ module iwe_tb_scoreboard
       end
       push_expected_reads(packet_entry.segment_address, packet_entry.segment_length, packet_entry.offset,
                           32'(packet_bytes));
+
+      // empty responses sent straight behind a full 4 KiB packet of another QP
+      if (packet_bytes == 0) begin
+        empty_responses_sent++;
+        if (cycle == full_response_end + 64'd1 && q != full_response_qp) begin
+          empty_behind_full++;
+        end
+      end else if (packet_bytes == 4096) begin
+        full_response_end = cycle;
+        full_response_qp = q;
+      end
       if (packet_bytes >= int'(packet_entry.remaining)) begin
         remove_head(q);
       end else begin
@@ -1021,7 +1059,9 @@ module iwe_tb_scoreboard
       end
     end else if (!stop && count != 32) begin
       fail($sformatf("beat inside a packet with %0d valid bytes", count));
-    end else if (stop && (count == 0 || count > 32)) begin
+    end else if (stop && count == 0 && !(side[18:16] == 3'd2 && start)) begin
+      fail("last beat of a packet with 0 valid bytes, which only a one-beat READ response may have");
+    end else if (stop && count > 32) begin
       fail($sformatf("last beat of a packet with %0d valid bytes", count));
     end
     if (packet_valid_expectation && side[18:16] != 3'd3) begin

@@ -160,7 +160,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 `make ci`. CI runs two halves side by side, each on a pinned thread count of
 its own, and fails if either half fails. The source half, on 8 threads, runs
 the lock, design, bench, coverage and mutants checks, the reference model on
-the workload run's transcript, and the forwarding proof and the bridge's core
+the transcripts of the workload run and of the run with the READs of length 0,
+and the forwarding proof and the bridge's core
 reset proof, each with its false claim. The flow half, on 6 threads, runs
 synthesis, the floorplan and global placement, then the early sign-off run
 and the floorplan check (with its expected failure on a broken copy) on the
