@@ -586,8 +586,8 @@ READ requests
 
 A READ request names its task by R_Key. The task index is t = R_Key[7:0] and
 the key tag k = R_Key[31:8]. The request's offset is its virtual address minus
-the task's tagged base address. A READ request is accepted when every
-condition below holds, and rejected otherwise.
+the task's tagged base address. A READ request of nonzero length is accepted
+when every condition below holds, and rejected otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +600,8 @@ condition below holds, and rejected otherwise.
    * - b
      - qp equals the task's QP.
    * - c
-     - address >= tagged base address, length > 0, and
-       offset + length <= EDTL, all computed at full width without
-       wrapping.
+     - address >= tagged base address and offset + length <= EDTL, both
+       computed at full width without wrapping.
    * - d
      - offset >= U. The target never reads unsolicited data.
    * - e
@@ -619,16 +618,28 @@ Every READ request is answered on its own QP, in the order of that QP's
 requests. An accepted READ is answered with READ response packets and a
 rejected READ with one NAK packet. READ_REJECTED counts the rejected READs.
 
+A READ request of length 0 is accepted without checks a to e, so its R_Key,
+address, QP binding, offset, repeat bit and burst account are not tested. This
+follows compliance statement C9-88 of the InfiniBand Architecture
+Specification, Volume 1, under which a responder on a reliable connection
+executes a zero-length RDMA READ without validating its R_Key. The READ is
+answered in its QP's order with one READ response packet with no data. It
+issues no host read, changes no task, key or burst account, and is not counted
+in READ_REJECTED. It takes its place in its QP's list, waits while the QP is
+disabled, has its turn in the round-robin and needs room in the inbound READ
+queue as any other READ does.
+
 READ response packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-An accepted READ of length L at offset o is answered by ceil(L / MTU) packets,
-where MTU is the path MTU of its QP (register QP_CONFIG). Packet i covers
-buffer offsets o + i * MTU onwards for min(MTU, L - i * MTU) bytes and carries
-PSN = request PSN + i modulo 2^24. The first packet is marked first, the last
-is marked last, and a READ of one packet has both marks. The packet's data is
-the host buffer at those offsets (see `Host reads`_), with no header. The
-transport engine adds the RDMA headers.
+An accepted READ of length L > 0 at offset o is answered by ceil(L / MTU)
+packets, where MTU is the path MTU of its QP (register QP_CONFIG). Packet i
+covers buffer offsets o + i * MTU onwards for min(MTU, L - i * MTU) bytes and
+carries PSN = request PSN + i modulo 2^24. The first packet is marked first,
+the last is marked last, and a READ of one packet has both marks. The packet's
+data is the host buffer at those offsets (see `Host reads`_), with no header.
+The transport engine adds the RDMA headers. A READ of length 0 is answered by
+one packet with no data, which carries the request's PSN and both marks.
 
 A NAK packet carries the syndrome 0x62 (remote access error) and the PSN of the
 rejected request.
@@ -650,13 +661,13 @@ ITT[31:8] equals the task's host tag and qp equals the task's QP. Otherwise it
 is dropped and counted in RESPONSE_DROPPED. The status byte is not checked.
 A SCSI Response produces no transmit packet.
 
-An accepted Response makes the task's key invalid at once, so every READ for
-the task that is accepted on rx after the Response is rejected. It also places
-a retire marker in its QP's list, behind every READ of the task that was
-accepted earlier. The task is freed once the marker has had its turn and every
-PDU of the task has been taken for transmit. Only then can its task index be
-given to a new command. A marker on a disabled QP waits until the QP is
-enabled again.
+An accepted Response makes the task's key invalid at once, so every READ of
+nonzero length for the task that is accepted on rx after the Response is
+rejected. It also places a retire marker in its QP's list, behind every READ
+of the task that was accepted earlier. The task is freed once the marker has
+had its turn and every PDU of the task has been taken for transmit. Only then
+can its task index be given to a new command. A marker on a disabled QP waits
+until the QP is enabled again.
 
 
 Host reads
@@ -685,7 +696,8 @@ plus 512, the end of its segment and the end of the packet. The next read
 starts where the previous one ended. The host address of a read is the host
 address of its first byte under the segment mapping of the task. A read
 therefore never crosses a segment or a packet and is at most 512 bytes long.
-A packet with no data (a NAK, or a SCSI Command PDU with I = 0) issues no read.
+A packet with no data (a NAK, a READ response to a READ of length 0, or a SCSI
+Command PDU with I = 0) issues no read.
 
 The host returns the data of each read in request order as ceil(length / 32)
 beats on host_rsp. The read's first byte is in lane 0 of its first beat, and
@@ -725,6 +737,7 @@ reset.
      - end of packet, on the last beat
    * - [7:2]
      - valid bytes in this beat, 32 on every beat but the last, 0 for a NAK
+       and for a READ response with no data
    * - [14:8]
      - qp
    * - [15]
@@ -761,7 +774,7 @@ has both start and end set.
      - ceil((76 + L) / 32)
    * - READ response
      - L data bytes
-     - ceil(L / 32)
+     - ceil(L / 32), and 1 for L = 0
    * - NAK
      - tx_data all zero
      - 1
@@ -910,7 +923,7 @@ The five counters are 32 bits wide and saturate at 0xFFFFFFFF.
      - descriptors dropped by intake rule 1, and rx events whose qp is at or
        above NUM_QP
    * - READ_REJECTED
-     - READ requests rejected by checks a to e
+     - READ requests of nonzero length rejected by checks a to e
    * - RESPONSE_DROPPED
      - SCSI Responses that are not accepted
    * - EVENT_DROPPED
@@ -1069,6 +1082,9 @@ resource, or states that the order is free.
        key is invalid, so it is rejected too.
    * - READ on a QP other than its task's QP
      - Rejected with a NAK on the request's QP. The task is unaffected.
+   * - READ of length 0 in any of the cases above
+     - Answered on its own QP with one READ response with no data. The task,
+       its key and its account are unaffected.
    * - Command while every task is allocated
      - The intake waits for a free task and cmd_ready falls. Nothing is lost.
    * - Command on a QP whose READs are in service

@@ -305,10 +305,21 @@ READ that waited, and row s = 1 does not occur in the RTL: the check-pipeline
 model (see `Model checking`_) takes an event in one cycle and reaches it, and
 its rule that forwarding takes the newer cycle 4 stage first is kept, but the
 cycle 4 stage never holds a write-back while cycle 3 holds a READ, so that
-forwarding serves no READ. A READ that was rejected or has the repeat bit set
-changes nothing and is never forwarded. Two READs of one task at any spacing
-therefore give exactly the account that processing them one after the other
-would give.
+forwarding serves no READ. A READ that was rejected, has the repeat bit set or
+has length 0 changes nothing and is never forwarded. Two READs of one task at
+any spacing therefore give exactly the account that processing them one after
+the other would give.
+
+A READ of length 0 is served without checks, as the interface specification
+states in section READ requests. The bounds check of cycle 3 still fails it,
+so the account write-back and the forwarding, which take only a READ that
+passes every check, leave it out and it writes no task context. This must stay
+so, because the write-back takes its QP from the request and would move the
+task to the READ's QP, and a READ of length 0 with a stale key can name a task
+that the intake is filling. Only two results of cycle 4 differ for it. The
+check hands it to the responder as a READ, and READ_REJECTED is not pulsed.
+The responder gives it one packet of length 0 with both marks, and the walker
+reads no segment bank and issues no host read for that packet.
 
 
 Burst account and retire rules
@@ -328,17 +339,19 @@ The key valid flop of a task is set by the intake write and cleared in the
 check pipeline by an accepted SCSI Response, so every READ behind the Response
 in the pipeline finds the key invalid. The Response leaves a retire marker in
 its QP's list behind every READ of the task that was accepted earlier, because
-a READ is only accepted on the task's own QP. When the walker takes the marker
-in its turn it reports it to the intake, and it produces no packet. The walker
-also reports the task's final PDU once it has read that PDU's segments. The
-intake frees the task when both reports have arrived. At that point every
-packet of the task has had its segment bank read and carries its own copy of
-the segment data, so a new command can reuse the task index and overwrite the
-segments at once.
+a READ of nonzero length is only accepted on the task's own QP. When the
+walker takes the marker in its turn it reports it to the intake, and it
+produces no packet. The walker also reports the task's final PDU once it has
+read that PDU's segments. The intake frees the task when both reports have
+arrived. At that point every packet of the task has had its segment bank read
+and carries its own copy of the segment data, so a new command can reuse the
+task index and overwrite the segments at once.
 
 A READ whose QP differs from its task's QP is rejected in cycle 2. Without
 this check such a READ could queue on a QP that the Response does not pass
-through, and be served after the task was freed and reused.
+through, and be served after the task was freed and reused. A READ of length 0
+is served on any QP, which is safe because its packet reads nothing of the
+task.
 
 
 Read responder
@@ -446,6 +459,11 @@ data, which starts at lane 12, ends in a partial beat and the next packet's
 data follows at once. The aligner then holds host_rsp off for that one cycle
 with host_rsp_ready low. Host data returns in transmit order, so the stall
 cannot deadlock.
+
+A NAK and a READ response of length 0 have no staging beats. The framer sends
+each as one beat in its NAK phase, with 0 valid bytes. Its body phase ends only
+at a packet's last staging beat, so a READ response without staging beats that
+entered it would send the next packet's staged beats as its own.
 
 
 Clocks, modes and resets
@@ -586,12 +604,14 @@ starting utilization above 52%. ``make outline`` prints this derivation.
 The RTL is frozen at commit 0a33467, the last commit that changed rtl/ or
 macros/, with this outline: a die of 291.6 um by 146.88 um
 (42,830 um\ :sup:`2`) and a core of 289.44 um by 144.72 um. A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review, a failing test or a standard
+that the block must follow.
 
-Three changes have been made since the freeze, all for the segment walker's
-select stage (segment bank read data to walk_segment_left), which had had no
-setup margin since run r04. The pipeline's stages and its latency are
-unchanged by each.
+Four changes have been made since the freeze. The first three are for the
+segment walker's select stage (segment bank read data to walk_segment_left),
+which had had no setup margin since run r04. The fourth serves a READ of
+length 0, and the layout takes it as a functional ECO on release 1.2's routed
+database. The pipeline's stages and its latency are unchanged by each.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -614,6 +634,15 @@ unchanged by each.
        and -74.6 ps on the synthesized netlist
      - the compares and differences after the bank read are prefix trees of
        kept carry steps, as `Segment walker`_ describes
+   * - cb44554
+     - compliance statement C9-88 of the InfiniBand Architecture
+       Specification, Volume 1, under which a responder on a reliable
+       connection executes a zero-length RDMA READ without validating its
+       R_Key
+     - a READ of length 0 is handed to the responder as a READ and is not
+       counted in READ_REJECTED, and the framer sends a READ response with
+       no staging beats in its one-beat NAK phase, as
+       `READ service pipeline`_ and `Staging, credits and sizing`_ describe
 
 .. list-table:: Macro sizes
    :header-rows: 1
