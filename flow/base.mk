@@ -18,3 +18,11 @@ $(base_build)/source/Makefile:
 $(base_results)/6_final.odb: $(base_build)/source/Makefile flow-force
 	$(MAKE) --no-print-directory -C $(base_build)/source finish \
 		flow_build=$(abspath $(base_build)) flow_threads=$(base_threads)
+
+# The base reproduces release 1.2 when its flow figures, its ECO stage and its final netlist,
+# placement and parasitics equal those of a release 1.2 build named by reference.
+.PHONY: base-compare
+
+base-compare: $(base_results)/6_final.odb
+	@test -n "$(reference)" || { echo "base-compare: give reference=RESULTS_FOLDER"; exit 1; }
+	python3 scripts/compare_builds.py $(reference) $(base_results)

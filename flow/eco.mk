@@ -6,7 +6,7 @@
 eco: $(flow_results)/5_route.odb
 
 $(flow_stamps)/eco.sha256: $(flow_platform)/trim.sha256 flow-force
-	$(call flow_stamp,flow/config.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/final_names.tcl \
+	$(call flow_stamp,flow/config.mk flow/eco.mk flow/eco_extract.tcl flow/eco.tcl flow/reroute.tcl flow/final_names.tcl \
 		flow/flow.sdc constraints/func.sdc $(flow_platform)/trim.sha256 \
 		$(addprefix $(FLOW_HOME)/scripts/,load.tcl read_liberty.tcl util.tcl), \
 		$(flow_dont_use))

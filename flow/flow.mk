@@ -110,8 +110,17 @@ $(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_stamps)/grt.sha256
 
 # detailed route and filler cells, then the ECO stage, which writes the database that the finishing
 # stage reads
+# From release 1.3 the routed database is release 1.2's with the new synthesis patched in
+# (flow/patch.mk). With patch=0 the new synthesis goes through the whole flow instead.
+patch ?= 1
+
 route: $(flow_results)/5_3_fillcell.odb
 
+include flow/base.mk
+
+ifeq ($(patch),1)
+include flow/patch.mk
+else
 $(flow_stamps)/route.sha256: $(flow_platform)/trim.sha256 flow-force
 	$(call flow_stamp,flow/config.mk flow/route.mk $(flow_platform)/trim.sha256 \
 		$(addprefix $(FLOW_HOME)/scripts/,detail_route.tcl fillcell.tcl), \
@@ -119,6 +128,7 @@ $(flow_stamps)/route.sha256: $(flow_platform)/trim.sha256 flow-force
 
 $(flow_results)/5_3_fillcell.odb: $(flow_results)/5_1_grt.odb $(flow_stamps)/route.sha256
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' do-5_2_route do-5_3_fillcell
+endif
 
 include flow/eco.mk
 

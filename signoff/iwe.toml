@@ -6,6 +6,14 @@ synth = "build/iwe/1_2_yosys.v"
 odb = "build/iwe/6_final.odb"
 gds = "build/iwe/6_final.gds"
 
+# Release 1.3 is a functional ECO on release 1.2's final database, which make base rebuilds from
+# release 1.2's commit.
+[frozen]
+start = "build/base/iwe/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_154125_", "_154126_"]
+reason = "the two gates of the framer's old next-phase logic for phase[2] that the patch left without loads and removed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
