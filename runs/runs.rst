@@ -262,8 +262,20 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 92,845
      - 22,687
+   * - r25_base_reproduction
+     - 32
+     - make base from a fresh clone of e6c453c, final database of release 1.2's commit, equal to r24's
+     - +9.8
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 92,845
+     - 22,687
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
 macros. Overflow is the global router's, and DRC counts the detailed router's
-markers that remained.
+markers that remained. r25's database equals r24's, so its timing and counts
+are r24's sign-off figures. The sign-off command's excerpts under runs/ give
+no local build path.
