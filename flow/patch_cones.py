@@ -399,6 +399,35 @@ for key, bit in changed:
     edits.append(f"patch_rewire {target} {reference}")
     rewired.append((key, how, size))
 
+# fanout of reused nets
+# Synthesis buffers a node with many loads, and the patch goes through those buffers, so a reused
+# net of the base could take dozens of new loads on its small driver. Beyond eight, the new loads
+# are split over buffers of their own, at most ten to a buffer.
+fanout_limit = 8
+buffer_loads = 10
+connections = collections.defaultdict(list)
+for index, line in enumerate(edits):
+    if line.startswith("patch_connect "):
+        reference = line.split(" ", 3)[3]
+        if reference.startswith("[patch_net_of"):
+            connections[reference].append(index)
+buffers = []
+for reference, indices in sorted(connections.items()):
+    if len(indices) <= fanout_limit:
+        continue
+    for start in range(0, len(indices), buffer_loads):
+        instance = f"{arguments.prefix}_buffer_{len(buffers) // 3}"
+        buffers += [
+            f"patch_cell {instance} BUFx4f_ASAP7_75t_L",
+            f"patch_drive {instance} Y {instance}_Y",
+            f"patch_connect {instance} A {reference}",
+        ]
+        new_cells.append((instance, "BUFx4f_ASAP7_75t_L", "fanout"))
+        for index in indices[start:start + buffer_loads]:
+            command, load, pin, _ = edits[index].split(" ", 3)
+            edits[index] = f"{command} {load} {pin} [patch_net {instance}_Y]"
+edits = buffers + edits
+
 with open(arguments.edits, "w") as out:
     out.write("\n".join(edits) + "\n")
 
