@@ -1,7 +1,10 @@
 # Release 1.3 is a functional ECO: the new synthesis is patched into release 1.2's final database,
 # and the ECO stage and the finishing stage then run on the result. Only the logic whose function
 # changed is replaced, every other cell keeps its place, and only the touched nets are rerouted.
-patch_base = $(base_results)/6_final.odb
+# The patch starts from the base's routed database, the ECO stage's result, which the finishing
+# stage only renames. On the final database itself repair_design stops with EST-0104 (inconsistent
+# parasitics state), even with nothing to repair.
+patch_base = $(base_results)/5_route.odb
 patch_folder = $(flow_results)/patch
 patch_macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 
@@ -22,12 +25,12 @@ define patch_flatten
 		read_verilog $(1); hierarchy -top iwe; setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $(2)"
 endef
 
-$(patch_folder)/base.json: $(patch_base)
+$(patch_folder)/base.json: $(base_results)/6_final.odb
 	$(call patch_flatten,$(base_results)/1_2_yosys.v,$@)
 
 $(patch_folder)/new.json: $(flow_results)/1_synth.odb
 	$(call patch_flatten,$(flow_results)/1_2_yosys.v,$@)
 
-$(flow_results)/5_3_fillcell.odb: $(patch_base) $(patch_folder)/base.json $(patch_folder)/new.json $(flow_stamps)/patch.sha256
+$(flow_results)/5_3_fillcell.odb: $(base_results)/6_final.odb $(patch_folder)/base.json $(patch_folder)/new.json $(flow_stamps)/patch.sha256
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' PATCH_BASE=$(abspath $(patch_base)) \
 		RUN_SCRIPT=flow/patch.tcl RUN_LOG_NAME_STEM=5_3_patch run

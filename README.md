@@ -18,13 +18,22 @@ release table below. Its design sources equal those of commit a32e034, which run
 signoff/iwe.toml --release` on its results passed too. Release 1.1
 (commit 92ac380, run r16) stays buildable from its commit.
 
+The head of main carries release 1.3's function change, by which a READ of
+length 0 is answered with one empty READ response (InfiniBand Architecture
+Specification, Volume 1, compliance statement C9-88), and the flow that
+makes its layout as a functional ECO on release 1.2's final database.
+Release 1.3 has not been made: the fresh-clone `make signoff` that would make
+it has not been run, so release 1.2 stays the release. What stands is listed
+under Release 1.3 below.
+
 The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
-(42,830 um²). A later RTL change needs a reason from a report, a review or a
-failing test. Three have been made, all for the setup of the segment walker's
-select stage, and the specification lists them with their reasons: end
-offsets in the segment banks (commit 84c2f41), the later segments' lengths
-from registers (commit 993a348), and the compares and differences as trees
-of kept carry steps (commit ac48a23).
+(42,830 um²). A later RTL change needs a reason from a report, a review, a
+failing test or a standard that the block must follow. Four have been made,
+and the specification lists them with their reasons. Three are for the setup
+of the segment walker's select stage: end offsets in the segment banks
+(commit 84c2f41), the later segments' lengths from registers (commit
+993a348), and the compares and differences as trees of kept carry steps
+(commit ac48a23). The fourth serves a READ of length 0 (commit cb44554).
 
 ## Targets and results
 
@@ -84,7 +93,9 @@ change no stage of the flow.
 A release is rebuilt by checking out its commit and running `make signoff`
 from an empty build folder. Release 1.1 stays buildable from its commit.
 On 12 threads r16 took 5 h 20 min, r17 2 h 45 min on a second machine of
-the same kind, and r24 3 h 53 min. The records are runs/r15_release.rst,
+the same kind, and r24 3 h 53 min. `make base` rebuilds release 1.2's final
+database from commit f9c2faa alone, without views or sign-off, and took
+3 h 22 min in r25 on a shared machine. The records are runs/r15_release.rst,
 runs/r16_closing.rst, runs/r17_reproduction.rst and runs/r24_release.rst.
 The runs that led to release 1.2 are recorded in runs/r18_scan_order.rst to
 runs/r23_leaf_drivers.rst.
@@ -105,7 +116,10 @@ stays open or unchecked is listed here.
   keep the BUFx12 (runs/r23_leaf_drivers.rst). That cost was not recovered,
   the cause was reasoned from the buffers' input capacitance and not measured
   level by level, and the BUFx4 was not run through the flow.
-- Release 1.2 was built once. No second run has reproduced it.
+- Release 1.2's final database was rebuilt from its commit by r25 (`make
+  base`), and its stage figures, ECO stage and final netlist, DEF and SPEF
+  equal r24's (runs/r25_base_reproduction.rst). The views, the sign-off
+  command and the own checks were not run again on it.
 - The walk's order of leaves was not optimised, and 1,420 scan links still
   join two clock leaves.
 - The locked [power] macro_mw values are added by signoff to the macros'
