@@ -100,10 +100,55 @@ runs/r16_closing.rst, runs/r17_reproduction.rst and runs/r24_release.rst.
 The runs that led to release 1.2 are recorded in runs/r18_scan_order.rst to
 runs/r23_leaf_drivers.rst.
 
+## Release 1.3
+
+Release 1.3 changes the function once: a READ request of length 0 is
+accepted whatever its R_Key, address, QP binding, offset, repeat bit and
+burst account, and is answered in its QP's order with one READ response
+with no data. Its layout is release 1.2's, changed by a functional ECO, and
+`make signoff` makes it in these steps.
+
+1. `make base` extracts commit f9c2faa into build/base/source and runs its
+   own flow to the final database, without views or sign-off.
+2. The new RTL is synthesized with the release's synthesis script.
+3. `make patch` flattens both syntheses. flow/patch_cones.py simulates them
+   on 16,384 biased patterns, finds the register inputs whose function
+   changed, and rebuilds each from logic that the base already computes and
+   the new synthesis's cells, as the old function combined with one node by
+   one gate where that is smaller. flow/patch.tcl applies the edits to the
+   base's routed database, removes the cells left without loads, places the
+   new cells beside their loads with every other cell locked, and reroutes
+   only the nets that it touched and those whose stored wire is cut on a pin.
+4. The ECO stage, the finishing stage, the views, the sign-off command with
+   its [frozen] table against the base's final database, and the own checks
+   run as for release 1.2.
+
+| item | state |
+|---|---|
+| RTL change | commit cb44554, listed in the specification's RTL changes after the freeze |
+| bench on the RTL | 12 runs pass, with the five zero_length tests; mutants 28 of 30 and 20 of 20; lines 99.804%, branches 99.529% (`make function`) |
+| old RTL against the new tests | each zero_length test fails on release 1.2's key check and framer |
+| reference model | the workload and zero-length transcripts match (320 and 1,155 packets) |
+| base | r25 reproduces r24 exactly (runs/r25_base_reproduction.rst) |
+| patch on a copy of r24's database | run r26 (runs/r26_patch.rst) |
+| fresh-clone `make signoff` of release 1.3, `--release` | not run |
+
 ## Open items
 
 Release 1.2 has no open sign-off row, and signoff/pending is empty. What
 stays open or unchecked is listed here.
+
+- Release 1.3 has not been made. Its fresh-clone `make signoff` and the
+  `--release` run on its results have not been run, so the head of main has
+  no sign-off verdict.
+- flow/patch_cones.py finds the changed register inputs and the reusable
+  nodes by simulation, not by proof. Sign-off's equiv check of the final
+  netlist against the new synthesis is what proves the patch.
+- On a database that the finishing stage wrote, repair_design stops with
+  EST-0104 (inconsistent parasitics state), even with nothing to repair. It
+  was seen on r24's final database and on a patch of it. The patch therefore
+  starts from the base's routed database. The cause inside OpenROAD was not
+  found.
 
 - In r24 the core_clk port registers lie 31.0 ps from the mean arrival at
   SS, within sign-off's 55.6 ps and 1.0 ps over the plan's 30 ps (r16
@@ -207,7 +252,10 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 | `make forwarding-proof` | the k-induction proof that no READ meets the stage-4 account forwarding, and `forwarding-proof-bad`, its false stage-5 claim |
 | `make core-reset-sync-proof` | the k-induction proof that the APB bridge with its core reset synchronizer's output left without reset (mutant 22) changes no output that the interface defines, and `core-reset-sync-proof-bad`, the same claim on a one-stage synchronizer |
 | `make model` | the two Murphi models, each under five minutes |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes. From release 1.3, `route` is the patch on the base, and `patch=0` routes the new synthesis through the whole flow instead |
+| `make base` | release 1.2's final database, built from commit f9c2faa in build/base on 12 threads |
+| `make base-compare reference=FOLDER` | the base's stage figures, ECO stage and final netlist, DEF and SPEF against those of another release 1.2 build |
+| `make patch` | the functional ECO on the base's routed database, with its list of patched register inputs, new and removed cells under build/iwe/patch and its rerouted nets in build/iwe/reports/patch_rerouted.txt |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20 and 3 h 53 min in r24 |
 | `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
@@ -247,8 +295,8 @@ corner.
 | tb/ | the self-checking testbench |
 | model/ | the Python reference model and the Murphi models |
 | constraints/ | func.sdc and shift.sdc |
-| flow/ | the stack-trimming script, the flow settings by stage, its hooks, the ECO stage and the views |
-| scripts/ | the project's own checks, the layout picture and the hold buffer study |
+| flow/ | the stack-trimming script, the flow settings by stage, its hooks, the base build, the functional patch, the ECO stage and the views |
+| scripts/ | the project's own checks, the layout picture, the hold buffer study and the build comparison |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each deciding run |
