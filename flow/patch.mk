@@ -1,9 +1,8 @@
 # Release 1.3 is a functional ECO: the new synthesis is patched into release 1.2's final database,
 # and the ECO stage and the finishing stage then run on the result. Only the logic whose function
 # changed is replaced, every other cell keeps its place, and only the touched nets are rerouted.
-# The patch starts from the base's routed database, the ECO stage's result, which the finishing
-# stage only renames. On the final database itself repair_design stops with EST-0104 (inconsistent
-# parasitics state), even with nothing to repair.
+# The patch starts from the base's routed database, the ECO stage's result. The finishing stage
+# after it only renames the nets that share a cell's name, and renames them again on the patch.
 patch_base = $(base_results)/5_route.odb
 patch_folder = $(flow_results)/patch
 patch_macros = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')

@@ -76,11 +76,84 @@ extraction found no slew, capacitance or fanout violation and setup at SS of
 +9.73 ps.
 
 The ECO stage then stopped in repair_design with EST-0104 (inconsistent
-parasitics state). The same script on r24's own databases passed on the
-routed database that the ECO stage reads and failed in the same way on r24's
-final database, with or without the SPEF, and with the global router's or
-the placement estimate. So the failure follows from a database that the
-finishing stage has written, and the patch now starts from the base's routed
-database (commit 758013e). The finishing stage only renames the nets that
-share a cell's name, and the same renaming runs again on the patched
-database. The cause inside OpenROAD was not found.
+parasitics state), although its extraction had found no limit broken. The
+first eight lines of flow/eco.tcl up to repair_design were run alone on
+several databases to find which ones it accepts.
+
+.. list-table:: repair_design in the ECO script's first steps
+   :header-rows: 1
+   :widths: 70 30
+
+   * - database read
+     - result
+   * - r24's routed database from the flow's detailed route and fill stage
+     - runs
+   * - the same, read and written again in a plain session
+     - runs
+   * - r24's ECO stage result (5_route.odb)
+     - EST-0104
+   * - r24's final database (6_final.odb)
+     - EST-0104
+   * - the patch of r24's final database, and of its ECO stage result
+     - EST-0104
+
+On the patched database it also stopped without the SPEF, with the placement
+estimate in place of the global router's, and with the global router out of
+its incremental mode. Clearing the stored route guides only moved the stop to
+EST-0005. The patch was moved from the final database to the routed one
+(commit 758013e) while the final database alone was suspected, and that did
+not cure it. So repair_design stops on any database that has been through
+the ECO stage's session, whatever it reads with it, and r24's ECO passed only
+because it ran on the flow's own routed database. The cause inside OpenROAD
+was not found.
+
+Figures after the patch
+-----------------------
+
+The ECO stage's first step extracted the patched database and timed it at
+both corners before it stopped.
+
+.. code-block:: text
+
+   worst slack max 9.73
+   worst slack min 3.85
+   slew violations 0
+   capacitance violations 0
+   fanout violations 0
+
+.. list-table:: Before and after the patch, the flow's extraction and corners
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r24 after its ECO
+     - r26 patch
+   * - worst setup slack, SS
+     - +9.79 ps
+     - +9.73 ps
+   * - worst hold slack, FF
+     - +3.86 ps
+     - +3.85 ps
+   * - slew, capacitance and fanout violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - router markers after the reroute
+     - 0
+     - 0
+
+The r24 column is the ECO stage's last extraction of r24's result, the
+database that the patch starts from. The worst setup endpoint after the patch,
+u_read_responder.gen_head[26].u_head.remaining[28], is a path that the patch
+did not touch. Against r24's extraction before its ECO it moved from +10.39
+to +9.73 ps, and u_cmd_intake.task_state[198][0] from +10.36 to +10.07 ps,
+both by less than the 2 ps that an untouched path may move. The cause of
+those moves was not traced, and no endpoint-by-endpoint comparison of all
+paths was made.
+
+What was not run
+----------------
+
+The ECO stage's repair and reroute, the finishing stage, the views, the
+sign-off command (so neither equiv nor rtl nor [frozen] has judged the
+patch) and the own checks did not run on the patch. The patched database's
+function rests so far on the patch generator's simulation alone.

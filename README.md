@@ -130,7 +130,7 @@ with no data. Its layout is release 1.2's, changed by a functional ECO, and
 | old RTL against the new tests | each zero_length test fails on release 1.2's key check and framer |
 | reference model | the workload and zero-length transcripts match (320 and 1,155 packets) |
 | base | r25 reproduces r24 exactly (runs/r25_base_reproduction.rst) |
-| patch on a copy of r24's database | run r26 (runs/r26_patch.rst) |
+| patch on a copy of r24's database | run r26 (runs/r26_patch.rst): 8 register inputs, 110 cells added, 2 removed, 464 nets rerouted, 0 router markers; setup at SS +9.73 ps and hold at FF +3.85 ps on the flow's extraction; the ECO stage stops with EST-0104 |
 | fresh-clone `make signoff` of release 1.3, `--release` | not run |
 
 ## Open items
@@ -144,11 +144,13 @@ stays open or unchecked is listed here.
 - flow/patch_cones.py finds the changed register inputs and the reusable
   nodes by simulation, not by proof. Sign-off's equiv check of the final
   netlist against the new synthesis is what proves the patch.
-- On a database that the finishing stage wrote, repair_design stops with
-  EST-0104 (inconsistent parasitics state), even with nothing to repair. It
-  was seen on r24's final database and on a patch of it. The patch therefore
-  starts from the base's routed database. The cause inside OpenROAD was not
-  found.
+- The ECO stage does not run on the patched database. Its repair_design
+  stops with EST-0104 (inconsistent parasitics state) although the patch
+  leaves no slew, capacitance or fanout violation. The same script stops in
+  the same way on r24's own ECO result and final database, and runs on the
+  routed database that r24's detailed route wrote, also after a plain read
+  and write (runs/r26_patch.rst). The cause inside OpenROAD was not found,
+  and until it is fixed or avoided `make signoff` stops at the ECO stage.
 
 - In r24 the core_clk port registers lie 31.0 ps from the mean arrival at
   SS, within sign-off's 55.6 ps and 1.0 ps over the plan's 30 ps (r16
