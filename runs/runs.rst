@@ -272,10 +272,22 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 92,845
      - 22,687
+   * - r26_patch
+     - 32
+     - zero-length READ patch on a copy of r24's database; the ECO stage stops with EST-0104
+     - +9.7
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 92,953
+     - -
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
 macros. Overflow is the global router's, and DRC counts the detailed router's
 markers that remained. r25's database equals r24's, so its timing and counts
-are r24's sign-off figures. The sign-off command's excerpts under runs/ give
+are r24's sign-off figures. r26's slacks are from the ECO stage's own
+extraction of the patched database, at the flow's corners, since sign-off
+did not run on it. The sign-off command's excerpts under runs/ give
 no local build path.
