@@ -100,12 +100,15 @@ several databases to find which ones it accepts.
 On the patched database it also stopped without the SPEF, with the placement
 estimate in place of the global router's, and with the global router out of
 its incremental mode. Clearing the stored route guides only moved the stop to
-EST-0005. The patch was moved from the final database to the routed one
+EST-0005. With repair_design left out, repair_timing stopped with EST-0104
+on the patched database as well, so no part of the timing ECO runs on it.
+The patch was moved from the final database to the routed one
 (commit 758013e) while the final database alone was suspected, and that did
 not cure it. So repair_design stops on any database that has been through
 the ECO stage's session, whatever it reads with it, and r24's ECO passed only
 because it ran on the flow's own routed database. The cause inside OpenROAD
-was not found.
+was not found. A database rebuilt from the patched DEF in a fresh session,
+which carries only the layout and the connections, was not tried.
 
 Figures after the patch
 -----------------------

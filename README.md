@@ -146,7 +146,8 @@ stays open or unchecked is listed here.
   netlist against the new synthesis is what proves the patch.
 - The ECO stage does not run on the patched database. Its repair_design
   stops with EST-0104 (inconsistent parasitics state) although the patch
-  leaves no slew, capacitance or fanout violation. The same script stops in
+  leaves no slew, capacitance or fanout violation, and so does its
+  repair_timing when repair_design is left out. The same script stops in
   the same way on r24's own ECO result and final database, and runs on the
   routed database that r24's detailed route wrote, also after a plain read
   and write (runs/r26_patch.rst). The cause inside OpenROAD was not found,
