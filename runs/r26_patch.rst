@@ -108,7 +108,10 @@ not cure it. So repair_design stops on any database that has been through
 the ECO stage's session, whatever it reads with it, and r24's ECO passed only
 because it ran on the flow's own routed database. The cause inside OpenROAD
 was not found. A database rebuilt from the patched DEF in a fresh session,
-which carries only the layout and the connections, was not tried.
+which carries only the layout and the connections, has no route guides, and
+estimate_parasitics -global_routing stops on it with EST-0005, also after a
+plain global_route, which returned in 10 s. Whether repair_design runs on
+such a database was therefore not learnt.
 
 Figures after the patch
 -----------------------
