@@ -7,12 +7,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# final names
+source flow/final_names.tcl
+
+# cells and connections before repair
+# The fillers go before the parasitics are estimated. Once global_connect has tied them to the
+# supplies, removing them marks the supply nets' parasitics invalid, and repair then stops with
+# EST-0104.
+source flow/reroute.tcl
+remove_fillers
+record_layout
+
 # parasitics
 # A net that repair changes loses its extracted parasitics, and timed with no wire at all it looks
 # fast and hides setup misses. The global-route estimate therefore lies under the SPEF, and each
 # changed net falls back to it. The SPEF comes from a session of its own, after the same renaming,
 # because extract_parasitics drops the router's patches from the database that it reads.
-source flow/final_names.tcl
 log_cmd global_route -start_incremental
 log_cmd estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
@@ -52,11 +62,6 @@ puts "eco: [llength $macro_clock_pins] macro clock pins with $::env(ECO_MACRO_HO
 
 report_worst_slack -max
 report_worst_slack -min
-
-# cells and connections before repair
-source flow/reroute.tcl
-remove_fillers
-record_layout
 
 # repair
 # The ECO holds the routed design to the sign-off limits only. In r15 the flow's own fanout limit
