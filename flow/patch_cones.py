@@ -3,8 +3,10 @@ import collections
 import glob
 import gzip
 import json
+import os
 import random
 import re
+import subprocess
 import sys
 
 parser = argparse.ArgumentParser(description="functional patch from two synthesized netlists")
@@ -112,11 +114,13 @@ class Netlist:
             if port["direction"] == "input":
                 for index, bit in enumerate(port["bits"]):
                     self.driver[bit] = ("port", name, index)
+        self.index = {}
         for name, cell in self.cells.items():
             for pin, bits in cell["connections"].items():
                 if cell["port_directions"][pin] == "output":
-                    for bit in bits:
+                    for index, bit in enumerate(bits):
                         self.driver[bit] = ("cell", name, pin)
+                        self.index[bit] = index
         self.values = {}
 
     def sinks(self):
@@ -177,6 +181,7 @@ for line in open(arguments.cells):
 # pin that drives each. The flow only resized, buffered and cloned the base's gates, so a gate of
 # the same family under the same name still drives the same function.
 base_drivers = collections.defaultdict(list)
+base_bits = {}
 for bit, (kind, name, pin) in base.driver.items():
     if kind == "cell":
         master = base.cells[name]["type"]
@@ -186,6 +191,7 @@ for bit, (kind, name, pin) in base.driver.items():
         if not sequential.match(master) and family(database[database_name(name)]) != family(master):
             continue
     base_drivers[base.value(bit)].append((kind, name, pin))
+    base_bits[(kind, name, pin)] = bit
 
 # sinks whose function changed
 base_sinks = dict(base.sinks())
@@ -209,10 +215,9 @@ def tcl_reference(netlist, kind, name, pin):
 # Each node of a changed sink's cone whose value the base already computes is taken from the
 # database, and a node whose complement it computes takes an inverter. Only the rest is built,
 # from the new synthesis's cells.
-edits = []
-new_cells = []
-realized = {}
 inverter = "INVx1_ASAP7_75t_L"
+banned_reuse = set()
+banned_rectification = set()
 
 
 def add_cell(master, origin, output, inputs):
@@ -226,9 +231,12 @@ def add_cell(master, origin, output, inputs):
     return f"[patch_net {net}]"
 
 
+def base_driver(value):
+    return sorted(base_drivers[value])[0]
+
+
 def base_reference(value):
-    kind, name, pin = sorted(base_drivers[value])[0]
-    return f"[patch_net_of {tcl_reference(base, kind, name, pin)}]"
+    return f"[patch_net_of {tcl_reference(base, *base_driver(value))}]"
 
 
 def through_buffers(bit):
@@ -246,7 +254,8 @@ def inputs_of(bit):
     return [(p, cell["connections"][p][0]) for p in sorted(cell["port_directions"]) if cell["port_directions"][p] == "input"]
 
 
-costs = {}
+def reusable(bit, value):
+    return value in base_drivers and bit not in banned_reuse
 
 
 def cost(bit):
@@ -256,9 +265,9 @@ def cost(bit):
     if bit in costs:
         return costs[bit]
     value = new.value(bit)
-    if value in base_drivers:
+    if reusable(bit, value):
         costs[bit] = 0
-    elif mask ^ value in base_drivers:
+    elif reusable(bit, mask ^ value):
         costs[bit] = 1
     else:
         kind, name, pin = new.driver[bit]
@@ -273,10 +282,12 @@ def realize(bit):
     if bit in realized:
         return realized[bit]
     value = new.value(bit)
-    if value in base_drivers:
+    if reusable(bit, value):
         reference = base_reference(value)
-    elif mask ^ value in base_drivers:
+        claims.append(("reuse", bit, value, False))
+    elif reusable(bit, mask ^ value):
         reference = add_cell(inverter, "complement", "Y", [("A", base_reference(mask ^ value))])
+        claims.append(("reuse", bit, mask ^ value, True))
     else:
         kind, name, pin = new.driver[bit]
         cell = new.cells[name]
@@ -319,85 +330,223 @@ def base_cone(bit, seen):
 # a node, or with the and or the or of two nodes. The nodes are those of its new cone and those of
 # its old cone that the database still drives.
 outer_forms = [
-    ("AND2x2_ASAP7_75t_L", False, lambda old, node: old & node),
-    ("OR2x2_ASAP7_75t_L", False, lambda old, node: old | node),
-    ("XOR2xp5_ASAP7_75t_L", False, lambda old, node: old ^ node),
-    ("AND2x2_ASAP7_75t_L", True, lambda old, node: old & ~node),
-    ("OR2x2_ASAP7_75t_L", True, lambda old, node: old | ~node),
+    ("AND2x2_ASAP7_75t_L", False, "&", lambda old, node: old & node),
+    ("OR2x2_ASAP7_75t_L", False, "|", lambda old, node: old | node),
+    ("XOR2xp5_ASAP7_75t_L", False, "^", lambda old, node: old ^ node),
+    ("AND2x2_ASAP7_75t_L", True, "&", lambda old, node: old & ~node),
+    ("OR2x2_ASAP7_75t_L", True, "|", lambda old, node: old | ~node),
 ]
 inner_forms = [
-    ("AND2x2_ASAP7_75t_L", lambda first, second: first & second),
-    ("OR2x2_ASAP7_75t_L", lambda first, second: first | second),
+    ("AND2x2_ASAP7_75t_L", "&", lambda first, second: first & second),
+    ("OR2x2_ASAP7_75t_L", "|", lambda first, second: first | second),
 ]
 pair_pool = 400
 
 
-def rectification(old_value, wanted, nodes):
+def rectification(key, old_value, wanted, nodes):
     best = None
     for value, (node_cost, _) in nodes.items():
-        for form, (master, inverted, function) in enumerate(outer_forms):
-            if function(old_value, value) & mask == wanted:
+        for form, (_, inverted, _, function) in enumerate(outer_forms):
+            if function(old_value, value) & mask == wanted and (key, form, value, None, None) not in banned_rectification:
                 total = node_cost + 1 + inverted
                 if best is None or total < best[0]:
                     best = (total, form, value, None, None)
     cheap = sorted(nodes.items(), key=lambda item: item[1][0])[:pair_pool]
     for first_index, (first, (first_cost, _)) in enumerate(cheap):
         for second, (second_cost, _) in cheap[first_index + 1:]:
-            for inner, (_, combine) in enumerate(inner_forms):
+            for inner, (_, _, combine) in enumerate(inner_forms):
                 value = combine(first, second)
-                for form, (master, inverted, function) in enumerate(outer_forms):
+                for form, (_, inverted, _, function) in enumerate(outer_forms):
                     total = first_cost + second_cost + 2 + inverted
-                    if (best is None or total < best[0]) and function(old_value, value) & mask == wanted:
+                    if ((best is None or total < best[0]) and function(old_value, value) & mask == wanted
+                            and (key, form, first, second, inner) not in banned_rectification):
                         best = (total, form, first, second, inner)
     return best
 
 
-rewired = []
-for key, bit in changed:
-    kind, name, pin = key
-    if kind == "port":
-        target = tcl_reference(new, "port", name, pin)
-    else:
-        target = tcl_reference(base, "cell", base_names[name], pin)
-    old_bit = base_sinks[key]
-    old_value = base.value(old_bit)
-    wanted = new.value(bit)
+def select():
+    for key, bit in changed:
+        kind, name, pin = key
+        if kind == "port":
+            target = tcl_reference(new, "port", name, pin)
+        else:
+            target = tcl_reference(base, "cell", base_names[name], pin)
+        old_bit = base_sinks[key]
+        old_value = base.value(old_bit)
+        wanted = new.value(bit)
 
-    nodes = {}
-    new_nodes = set()
-    cone(bit, new_nodes)
-    for node in new_nodes:
-        value = new.value(node)
-        if value not in nodes or cost(node) < nodes[value][0]:
-            nodes[value] = (cost(node), node)
-    old_nodes = set()
-    base_cone(old_bit, old_nodes)
-    for node in old_nodes:
-        value = base.value(node)
-        if value in base_drivers:
-            nodes[value] = (0, None)
+        nodes = {}
+        new_nodes = set()
+        cone(bit, new_nodes)
+        for node in new_nodes:
+            value = new.value(node)
+            if value not in nodes or cost(node) < nodes[value][0]:
+                nodes[value] = (cost(node), node)
+        old_nodes = set()
+        base_cone(old_bit, old_nodes)
+        for node in old_nodes:
+            value = base.value(node)
+            if value in base_drivers:
+                nodes[value] = (0, None)
 
-    found = rectification(old_value, wanted, nodes)
-    if found is None or found[0] >= cost(bit):
-        reference = realize(bit)
-        how, size = "cone", cost(bit)
-    else:
-        size, form, first, second, inner = found
+        found = rectification(key, old_value, wanted, nodes)
+        if found is None or found[0] >= cost(bit):
+            reference = realize(bit)
+            how, size = "cone", cost(bit)
+        else:
+            size, form, first, second, inner = found
 
-        def node_reference(value):
-            node = nodes[value][1]
-            return base_reference(value) if node is None else realize(node)
+            def node_reference(value):
+                node = nodes[value][1]
+                return base_reference(value) if node is None else realize(node)
 
-        node = node_reference(first)
-        if second is not None:
-            node = add_cell(inner_forms[inner][0], "rectification", "Y", [("A", node), ("B", node_reference(second))])
-        master, inverted, _ = outer_forms[form]
-        if inverted:
-            node = add_cell(inverter, "rectification", "Y", [("A", node)])
-        reference = add_cell(master, "rectification", "Y", [("A", f"[patch_net_of {target}]"), ("B", node)])
-        how = master.split("x")[0] + (" inverted" if inverted else "") + (" of two" if second is not None else "")
-    edits.append(f"patch_rewire {target} {reference}")
-    rewired.append((key, how, size))
+            def node_origin(value):
+                node = nodes[value][1]
+                return ("base", value) if node is None else ("new", through_buffers(node))
+
+            node = node_reference(first)
+            if second is not None:
+                node = add_cell(inner_forms[inner][0], "rectification", "Y", [("A", node), ("B", node_reference(second))])
+            master, inverted, _, _ = outer_forms[form]
+            if inverted:
+                node = add_cell(inverter, "rectification", "Y", [("A", node)])
+            reference = add_cell(master, "rectification", "Y", [("A", f"[patch_net_of {target}]"), ("B", node)])
+            how = master.split("x")[0] + (" inverted" if inverted else "") + (" of two" if second is not None else "")
+            claims.append(("rectification", key, old_bit, bit, (form, first, second, inner),
+                           node_origin(first), None if second is None else node_origin(second)))
+        edits.append(f"patch_rewire {target} {reference}")
+        rewired.append((key, how, size))
+
+
+# proof
+# The simulation only proposes: a node of the base can agree with a new node on every pattern and
+# still differ, as a compare of the low length bits agrees with a zero length. Each reuse of a base
+# node and each rectification is therefore proved by SAT over the registers and ports, and one that
+# fails is banned and the selection made again. Building from the new synthesis's cells needs no
+# proof, so the loop ends.
+leaf_names = {}
+
+
+def translate(expression, inputs):
+    text = re.sub(r"[A-Za-z_]\w*", lambda match: inputs[match.group(0)], expression)
+    return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+class Cones:
+    def __init__(self):
+        self.lines = []
+        self.leaves = set()
+        self.done = set()
+
+    def leaf(self, key):
+        name = leaf_names.setdefault(key, f"leaf{len(leaf_names)}")
+        self.leaves.add(name)
+        return name
+
+    def wire(self, netlist, tag, bit):
+        if isinstance(bit, str):
+            if bit not in ("0", "1"):
+                raise SystemExit(f"constant {bit} in a proved cone")
+            return f"1'b{bit}"
+        name = f"{tag}{bit}"
+        if name in self.done:
+            return name
+        self.done.add(name)
+        kind, cell_name, pin = netlist.driver[bit]
+        if kind == "port":
+            expression = self.leaf(("port", cell_name, pin))
+        else:
+            cell = netlist.cells[cell_name]
+            if sequential.match(cell["type"]):
+                expression = self.leaf(("register", register(cell_name), pin, netlist.index[bit]))
+            else:
+                inputs = {
+                    p: self.wire(netlist, tag, cell["connections"][p][0])
+                    for p, direction in cell["port_directions"].items()
+                    if direction == "input"
+                }
+                expression = translate(functions[cell["type"]][pin], inputs)
+        self.lines.append(f"  assign {name} = {expression};")
+        return name
+
+    def origin(self, origin):
+        side, value = origin
+        if side == "base":
+            return self.wire(base, "b", base_bits[base_driver(value)])
+        return self.wire(new, "n", value)
+
+    def module(self, index, left, right):
+        wires = sorted(name for name in self.done)
+        text = [f"module claim{index} ({', '.join(sorted(self.leaves))}{', ' if self.leaves else ''}ok);"]
+        text += [f"  input {leaf};" for leaf in sorted(self.leaves)]
+        text.append("  output ok;")
+        text += [f"  wire {name};" for name in wires]
+        text += self.lines
+        text.append(f"  assign ok = ({left}) == ({right});")
+        text.append("endmodule")
+        return "\n".join(text)
+
+
+def prove(claims, folder):
+    modules = []
+    for index, claim in enumerate(claims):
+        cones = Cones()
+        if claim[0] == "reuse":
+            _, bit, value, inverted = claim
+            left = cones.wire(new, "n", bit)
+            right = cones.wire(base, "b", base_bits[base_driver(value)])
+            if inverted:
+                right = f"~{right}"
+        else:
+            _, key, old_bit, bit, (form, _, _, inner), first, second = claim
+            node = cones.origin(first)
+            if second is not None:
+                node = f"{node} {inner_forms[inner][1]} {cones.origin(second)}"
+            _, inverted, operator, _ = outer_forms[form]
+            left = f"{cones.wire(base, 'b', old_bit)} {operator} {'~' if inverted else ''}({node})"
+            right = cones.wire(new, "n", bit)
+        modules.append(cones.module(index, left, right))
+    with open(f"{folder}/proof.v", "w") as out:
+        out.write("\n\n".join(modules) + "\n")
+    with open(f"{folder}/proof.ys", "w") as out:
+        out.write(f"read_verilog {folder}/proof.v\n")
+        for index in range(len(claims)):
+            out.write(f"log proof claim {index}\nsat -prove ok 1 -timeout 300 claim{index}\n")
+    run = subprocess.run(["yosys", "-s", f"{folder}/proof.ys"], capture_output=True, text=True)
+    with open(f"{folder}/proof.log", "w") as out:
+        out.write(run.stdout + run.stderr)
+    if run.returncode != 0:
+        raise SystemExit(f"yosys stopped on the proof, see {folder}/proof.log")
+    results = {}
+    current = None
+    for line in run.stdout.splitlines():
+        if match := re.match(r"^proof claim (\d+)$", line.strip()):
+            current = int(match.group(1))
+        elif current is not None and "SUCCESS!" in line:
+            results[current] = "proved"
+        elif current is not None and "FAIL!" in line:
+            results[current] = "refuted"
+    return [results.get(index, "undecided") for index in range(len(claims))]
+
+
+folder = os.path.dirname(os.path.abspath(arguments.edits))
+rounds = []
+while True:
+    edits, new_cells, realized, costs, rewired, claims = [], [], {}, {}, [], []
+    select()
+    verdicts = prove(claims, folder)
+    rounds.append((len(claims), verdicts.count("proved"), [(claim, verdict) for claim, verdict in zip(claims, verdicts) if verdict != "proved"]))
+    print(f"patch: {len(claims)} claims, {verdicts.count('proved')} proved")
+    if all(verdict == "proved" for verdict in verdicts):
+        break
+    for claim, verdict in zip(claims, verdicts):
+        if verdict == "proved":
+            continue
+        if claim[0] == "reuse":
+            banned_reuse.add(claim[1])
+        else:
+            _, key, _, _, (form, first, second, inner), _, _ = claim
+            banned_rectification.add((key, form, first, second, inner))
 
 # fanout of reused nets
 # Synthesis buffers a node with many loads, and the patch goes through those buffers, so a reused
@@ -435,6 +584,15 @@ with open(arguments.report, "w") as out:
     out.write(f"patched sinks {len(rewired)}\n")
     for (kind, name, pin), how, size in rewired:
         out.write(f"sink {kind} {name} {pin}: {how}, {size} cells\n")
+    for number, (count, proved, failures) in enumerate(rounds, 1):
+        out.write(f"proof round {number}: {count} claims, {proved} proved\n")
+        for claim, verdict in failures:
+            if claim[0] == "reuse":
+                kind, name, pin = new.driver[claim[1]]
+                out.write(f"{verdict}: {name} {pin} of the new synthesis as {' '.join(map(str, base_driver(claim[2])))} of the base\n")
+            else:
+                kind, name, pin = claim[1]
+                out.write(f"{verdict}: rectification of {kind} {name} {pin}\n")
     out.write(f"new cells {len(new_cells)}\n")
     for instance, master, origin in new_cells:
         out.write(f"cell {instance} {master} {origin}\n")
