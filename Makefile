@@ -15,6 +15,7 @@ include scripts/simulation.mk
 include scripts/layout_checks.mk
 include scripts/formal.mk
 include scripts/hold_study.mk
+include scripts/endpoint_moves.mk
 
 # The package's HOST_READ_MAX states the host read limit and no unit reads it, which Verilator 5.046
 # reports as an unused parameter.
