@@ -26,7 +26,7 @@ def read_slacks(path):
 
 # The full path reports give, for each endpoint, each pin's delay increment, the clock network
 # delays, the port budget, the nets between the pins and the capture pin. A pin that appears twice is
-# told apart by its occurrence.
+# told apart by its occurrence. Of an endpoint's paths in several groups the worst is kept.
 def read_paths(path):
     paths = {}
     path_data = None
@@ -37,8 +37,6 @@ def read_paths(path):
             if line.startswith("Startpoint:"):
                 path_data = {"stages": {}, "nets": set(), "capture": None, "loads": {}}
                 seen = {}
-            elif line.startswith("Endpoint:"):
-                endpoint = fields[1]
             elif line.startswith("Path Type:"):
                 check = "setup" if fields[2] == "max" else "hold"
             elif path_data is None:
@@ -57,10 +55,16 @@ def read_paths(path):
                     continue
                 seen[pin] = seen.get(pin, 0) + 1
                 path_data["stages"][(pin, seen[pin])] = float(fields[marker - 2])
+                path_data.setdefault("arrival", []).append(pin)
                 if marker == 4:
                     path_data["loads"][(pin, seen[pin])] = float(fields[0])
+            elif line.strip().endswith("data arrival time") and "endpoint" not in path_data:
+                path_data["endpoint"] = path_data["arrival"][-1]
             elif line.strip().endswith("slack (MET)") or line.strip().endswith("slack (VIOLATED)"):
-                paths.setdefault((check, endpoint), path_data)
+                path_data["slack"] = float(fields[0])
+                key = (check, path_data["endpoint"])
+                if key not in paths or path_data["slack"] < paths[key]["slack"]:
+                    paths[key] = path_data
                 path_data = None
     return paths
 
@@ -106,22 +110,23 @@ if arguments.detail:
             detail.write(f"{check} {pin}\n")
 
 # With both layouts' full paths at hand, each moved endpoint is called touched when its new path
-# runs through a new cell or a rerouted net, and the pins whose delay changed most are named.
+# or its base path runs through a new cell or a rerouted net, and the pins whose delay changed most
+# are named.
 base_paths = new_paths = {}
 if arguments.detail and all(os.path.exists(f"{folder}/paths.txt") for folder in (arguments.base, arguments.new)):
     base_paths = read_paths(f"{arguments.base}/paths.txt")
     new_paths = read_paths(f"{arguments.new}/paths.txt")
 for check, pin, before, after, change in moved:
     print(f"{check} {pin} {before:.2f} -> {after:.2f} ps ({change:+.2f})")
-    # A register's path report names the instance, where the endpoint list names its pin.
-    key = next(((check, name) for name in (pin, pin.rsplit("/", 1)[0]) if (check, name) in new_paths and (check, name) in base_paths), None)
-    if key is None:
+    key = (check, pin)
+    if key not in new_paths or key not in base_paths:
+        print("    no full path")
         continue
     new_path, base_path = new_paths[key], base_paths[key]
     cells = {stage.rsplit("/", 1)[0] for stage, _ in new_path["stages"]} & new_cells
-    nets = new_path["nets"] & rerouted
+    nets = (new_path["nets"] | base_path["nets"]) & rerouted
     state = "touched" if cells or nets else "untouched"
-    print(f"    {state}: {len(cells)} new cells, {len(nets)} rerouted nets on the path {' '.join(sorted(cells | nets)[:4])}")
+    print(f"    {state}: {len(cells)} new cells, {len(nets)} rerouted nets on the path before or after {' '.join(sorted(cells | nets)[:4])}")
     if new_path["capture"] != base_path["capture"]:
         print(f"    capture pin {base_path['capture']} in the base, {new_path['capture']} in the new layout")
     steps = [(delay - base_path["stages"][stage], stage) for stage, delay in new_path["stages"].items() if stage in base_path["stages"]]
