@@ -282,6 +282,16 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 92,953
      - -
+   * - r27_patch_signoff
+     - 32
+     - the proved patch, the ECO stage, finishing, views and sign-off on a copy of r24's database; SIGNOFF PASS
+     - +9.6
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 92,953
+     - 22,695
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

@@ -115,10 +115,13 @@ with no data. Its layout is release 1.2's, changed by a functional ECO, and
    on 16,384 biased patterns, finds the register inputs whose function
    changed, and rebuilds each from logic that the base already computes and
    the new synthesis's cells, as the old function combined with one node by
-   one gate where that is smaller. flow/patch.tcl applies the edits to the
-   base's routed database, removes the cells left without loads, places the
-   new cells beside their loads with every other cell locked, and reroutes
-   only the nets that it touched and those whose stored wire is cut on a pin.
+   one gate where that is smaller. Each reuse of a base node and each such
+   combination is proved by SAT (yosys `sat`) over the registers and ports,
+   and one that is refuted is banned and the selection made again.
+   flow/patch.tcl applies the edits to the base's routed database, removes
+   the cells left without loads, places the new cells beside their loads
+   with every other cell locked, and reroutes only the nets that it touched
+   and those whose stored wire is cut on a pin.
 4. The ECO stage, the finishing stage, the views, the sign-off command with
    its [frozen] table against the base's final database, and the own checks
    run as for release 1.2.
@@ -141,17 +144,10 @@ stays open or unchecked is listed here.
 - Release 1.3 has not been made. Its fresh-clone `make signoff` and the
   `--release` run on its results have not been run, so the head of main has
   no sign-off verdict.
-- flow/patch_cones.py finds the changed register inputs and the reusable
-  nodes by simulation, not by proof. Sign-off's equiv check of the final
-  netlist against the new synthesis is what proves the patch.
-- The ECO stage does not run on the patched database. Its repair_design
-  stops with EST-0104 (inconsistent parasitics state) although the patch
-  leaves no slew, capacitance or fanout violation, and so does its
-  repair_timing when repair_design is left out. The same script stops in
-  the same way on r24's own ECO result and final database, and runs on the
-  routed database that r24's detailed route wrote, also after a plain read
-  and write (runs/r26_patch.rst). The cause inside OpenROAD was not found,
-  and until it is fixed or avoided `make signoff` stops at the ECO stage.
+- flow/patch_cones.py finds the changed register inputs by simulation. A
+  changed input that the patterns do not reach would be left unpatched, and
+  only sign-off's equiv check of the final netlist against the new synthesis
+  would find it. The nodes that it reuses and its rectifications are proved.
 
 - In r24 the core_clk port registers lie 31.0 ps from the mean arrival at
   SS, within sign-off's 55.6 ps and 1.0 ps over the plan's 30 ps (r16
