@@ -495,6 +495,20 @@ apb_rst_n) through the reset synchronizers' asynchronous clear. The models do
 not carry that path.
 
 
+Changing to release 1.3
+-----------------------
+
+Release 1.3 answers a READ request of length 0 with one READ response that
+carries no data, where release 1.2 answered it with a NAK, as the interface
+specification describes. Its layout is release 1.2's with a functional ECO.
+The outline, the pin shapes and their order, the placement of every cell
+that release 1.2 placed and the clock tree are unchanged, which the sign-off
+command's comparison with release 1.2's final database shows. The routing
+obstructions in the LEF, the netlist, the parasitics, the timing models and
+the SDC's reference pins change, so a top built with release 1.2 must take
+every view of release 1.3 together.
+
+
 Figures of the layout
 ---------------------
 
@@ -512,55 +526,55 @@ views check holds them to the routed tree.
      - run
    * - core_clk insertion delay at SS
      - 271.6 to 345.8 ps
-     - r24_release
+     - r28_release
    * - core_clk insertion delay at FF
      - 174.9 to 228.2 ps
-     - r24_release
+     - r28_release
    * - core_clk insertion delay at TT
      - 210.8 to 270.6 ps
-     - r24_release
+     - r28_release
    * - apb_clk insertion delay at SS
      - 96.6 to 187.9 ps
-     - r24_release
+     - r28_release
    * - apb_clk insertion delay at FF
      - 62.4 to 133.8 ps
-     - r24_release
+     - r28_release
    * - apb_clk insertion delay at TT
      - 75.0 to 154.3 ps
-     - r24_release
+     - r28_release
    * - core_clk port registers from their mean arrival, SS / TT / FF
      - 31.0 / 25.7 / 23.0 ps
-     - r24_release
+     - r28_release
    * - mean core_clk arrival at the registers, SS / TT / FF
      - 331.9 / 250.9 / 205.7 ps
-     - r24_release
+     - r28_release
    * - power at TT on the workload
      - 105.9 mW
-     - r24_release
+     - r28_release
    * - of which the macros, as analysed
      - 81.8 mW
-     - r24_release
+     - r28_release
    * - of which the logic and clock tree
      - 24.1 mW
-     - r24_release
+     - r28_release
    * - worst static drop on VDD
      - 2.64% (18.5 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
-     - r24_release
+     - r28_release
    * - worst static drop on VSS
      - 2.25% (15.8 mV) over u_pdu_builder.u_staging_2 at (225.8, 53.4) um
-     - r24_release
+     - r28_release
    * - M6 and M7 tracks under the straps
      - 18.7% / 21.9%
-     - r24_release
+     - r28_release
    * - cell area in the models, standard cells and macros
-     - 22,478 um\ :sup:`2`
-     - r24_release
+     - 22,487 um\ :sup:`2`
+     - r28_release
    * - placed instances, the 13 macros included
-     - 92,845
-     - r24_release
+     - 92,953
+     - r28_release
    * - flops in each of scan chains 0 to 14
      - 964 or 965
-     - r24_release
+     - r28_release
    * - flops in scan chain 15
      - 75
-     - r24_release
+     - r28_release

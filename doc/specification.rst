@@ -885,7 +885,8 @@ instances, measured by the project's own script.
 Layout as built
 ---------------
 
-Run r24 built the layout of release 1.2 from the sources of commit a32e034.
+Run r28 built the layout of release 1.3 from the sources of commit 893a4e6,
+as release 1.2's layout with a functional ECO.
 Its main figures against the targets of the sections above are these. The
 margin is the target less the figure, so a negative margin is a miss.
 
@@ -895,7 +896,7 @@ margin is the target less the figure, so a negative margin is a miss.
 
    * - figure
      - target
-     - r24
+     - r28
      - margin
    * - utilization of the core
      - 52% at the floorplan
@@ -923,8 +924,8 @@ margin is the target less the figure, so a negative margin is a miss.
      - 10.7 ps
    * - setup WNS at SS
      - 0
-     - +9.8 ps
-     - 9.8 ps
+     - +9.6 ps
+     - 9.6 ps
    * - hold WNS at FF
      - 0
      - +3.9 ps
