@@ -13,9 +13,10 @@ on a die of 291.6 um by 146.88 um.
 ![Routed iwe, release run r28 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r28_release/routed_small.png)
 
 Release 1.3 is commit e83dc3a, the commit that brought its row to the
-release table below. Its design sources equal those of commit 893a4e6, whose build run r28 made
-with `make signoff` in a fresh clone, to SIGNOFF PASS, and `signoff run
-signoff/iwe.toml --release` on its results passed too. The clone was brought
+release table below. Its design sources equal those of commit 893a4e6,
+whose build run r28 made with `make signoff` in a fresh clone, to SIGNOFF
+PASS, and `signoff run signoff/iwe.toml --release` on its results passed
+too. The clone was brought
 forward during the run, as runs/r28_release.rst gives. Release 1.3 answers a
 READ of length 0 with one empty READ response (InfiniBand Architecture
 Specification, Volume 1, compliance statement C9-88), and its layout is
