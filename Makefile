@@ -4,7 +4,7 @@ SIGNOFF_THREADS ?= 12
 # --record after a run that moves the main figures, to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all lint bench function ci ci-sources ci-flow transcript signoff own-checks clean
+.PHONY: all lint bench function ci ci-sources ci-flow transcript signoff own-checks own-checks-alone own-checks-after-signoff clean
 
 all: place
 
@@ -67,13 +67,26 @@ ci-flow: global-place
 
 # The whole sign-off: the flow to GDS, the hand-off views, the sign-off command on both modes and
 # the project's own checks. Every part runs, and the target fails if any part failed.
-signoff: finish views
+# Stages that do not depend on each other run side by side. The base and the new synthesis do, and
+# so do the base's finishing stage and the patch, and the views' sessions. The own checks that do
+# not read the sign-off command's results run beside that command, two at a time, and the two that
+# read its IR results run after it.
+signoff_jobs = 3
+own_check_jobs = 2
+
+signoff:
+	$(MAKE) -j $(signoff_jobs) finish views base
 	status=0; \
+	$(MAKE) -k -j $(own_check_jobs) own-checks-alone & own_checks=$$!; \
 	signoff run signoff/iwe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own_checks || status=1; \
+	$(MAKE) -k own-checks-after-signoff || status=1; \
 	exit $$status
 
-own-checks: scan-shift scan-shift-bad four-state four-state-bad layout-checks layout-checks-bad reset-paths reset-paths-bad views-bad
+own-checks-alone: scan-shift scan-shift-bad four-state four-state-bad layout-vt-mix layout-straps layout-gds-layers \
+	layout-signal-layers layout-utilization reset-paths reset-paths-bad views-bad
+own-checks-after-signoff: layout-ir-record layout-checks-bad
+own-checks: own-checks-alone own-checks-after-signoff
 
 clean:
 	rm -rf build/iwe build/signoff build/model

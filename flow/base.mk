@@ -14,10 +14,17 @@ $(base_build)/source/Makefile:
 	mkdir -p $(base_build)/source
 	git archive $(base_commit) | tar -x -C $(base_build)/source
 
-# The release's own make decides what is out of date, by the hashes in its stamps.
-$(base_results)/6_final.odb: $(base_build)/source/Makefile flow-force
-	$(MAKE) --no-print-directory -C $(base_build)/source finish \
-		flow_build=$(abspath $(base_build)) flow_threads=$(base_threads)
+# The release's own make decides what is out of date, by the hashes in its stamps. The routed
+# database, which the patch starts from, is made first, so that the base's finishing stage can run
+# beside the patch.
+base_make = $(MAKE) -j 1 --no-print-directory -C $(base_build)/source flow_build=$(abspath $(base_build)) \
+	flow_threads=$(base_threads)
+
+$(base_results)/5_route.odb: $(base_build)/source/Makefile flow-force
+	$(base_make) eco
+
+$(base_results)/6_final.odb: $(base_results)/5_route.odb
+	$(base_make) finish
 
 # The base reproduces release 1.2 when its flow figures, its ECO stage and its final netlist,
 # placement and parasitics equal those of a release 1.2 build named by reference.

@@ -15,7 +15,9 @@ flow_threads = 12
 flow_dont_use = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 flow_synth_dont_use = $(flow_dont_use) SDF* *_ASAP7_75t_SL
 
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs its goals one after another, even under a parallel make, since its goals
+# for one stage depend on each other without saying so. It warns that it resets the jobserver.
+flow_orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	PLATFORM_DIR=$(flow_platform) \
 	WORK_HOME=$(flow_results) \

@@ -24,12 +24,12 @@ define patch_flatten
 		read_verilog $(1); hierarchy -top iwe; setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $(2)"
 endef
 
-$(patch_folder)/base.json: $(base_results)/6_final.odb $(flow_platform)/trim.sha256
+$(patch_folder)/base.json: $(patch_base) $(flow_platform)/trim.sha256
 	$(call patch_flatten,$(base_results)/1_2_yosys.v,$@)
 
 $(patch_folder)/new.json: $(flow_results)/1_synth.odb $(flow_platform)/trim.sha256
 	$(call patch_flatten,$(flow_results)/1_2_yosys.v,$@)
 
-$(flow_results)/5_3_fillcell.odb: $(base_results)/6_final.odb $(patch_folder)/base.json $(patch_folder)/new.json $(flow_stamps)/patch.sha256
+$(flow_results)/5_3_fillcell.odb: $(patch_base) $(patch_folder)/base.json $(patch_folder)/new.json $(flow_stamps)/patch.sha256
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' PATCH_BASE=$(abspath $(patch_base)) \
 		RUN_SCRIPT=flow/patch.tcl RUN_LOG_NAME_STEM=5_3_patch run

@@ -20,8 +20,9 @@ endef
 
 .PHONY: views views-bad
 
-views: $(addprefix $(views_folder)/,iwe.gds iwe.lef iwe.v iwe.sdc iwe_ss.spef iwe_ff.spef iwe_ss.lib iwe_ff.lib iwe_tt.lib) \
-		flow/views_check.tcl flow/views_insertion.tcl
+views_files = $(addprefix $(views_folder)/,iwe.gds iwe.lef iwe.v iwe.sdc iwe_ss.spef iwe_ff.spef iwe_ss.lib iwe_ff.lib iwe_tt.lib)
+
+views: $(views_files) flow/views_check.tcl flow/views_insertion.tcl
 	$(call views_run,VIEWS_FOLDER=$(views_folder),flow/views_check.tcl,check)
 	cat $(views_folder)/logs/check.log | grep -v '^\[INFO'
 	$(foreach corner,ss ff tt,$(call views_insertion,$(corner)))
@@ -38,7 +39,7 @@ endef
 # insertion check on a slow model whose latest core_clk insertion is 5 ps late.
 views_bad = $(views_folder)/bad
 
-views-bad: views flow/views_break.py
+views-bad: $(views_files) flow/views_break.py
 	rm -rf $(views_bad) && mkdir -p $(views_bad)/logs
 	for name in iwe.gds iwe.v iwe.sdc iwe_ss.spef iwe_ff.spef iwe_ff.lib iwe_tt.lib; do ln -s ../$$name $(views_bad)/$$name; done
 	python3 flow/views_break.py --views $(views_folder) --output $(views_bad)

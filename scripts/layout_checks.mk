@@ -55,8 +55,8 @@ reset-paths:
 	done; exit $$status
 
 reset-paths-bad:
-	@mkdir -p $(checks_bad)
-	$(call checks_must_fail,RESET_PATHS_SDC=tests/cases/reset_paths/tight.sdc VIEWS_CORNER=ss $(reset_paths),$(checks_bad)/reset_paths.log,^FAIL reset path: core_rst_n to cmd_ready at SS)
+	@mkdir -p $(checks_build)
+	$(call checks_must_fail,RESET_PATHS_SDC=tests/cases/reset_paths/tight.sdc VIEWS_CORNER=ss $(reset_paths),$(checks_build)/reset_paths_bad.log,^FAIL reset path: core_rst_n to cmd_ready at SS)
 
 # Each check must fail on a broken copy of its input with its own message: the command, its log
 # and the line that it must print.
