@@ -175,8 +175,10 @@ Sign-off
 All the verdict lines are in runs/r28_release/signoff.txt. [frozen] found no
 change of ports, pins, pin order, outline, placement or clock tree, and its
 figures are 110 cells added, 2 removed, 0 resized, 0 moved and 540 nets
-rerouted. The 540 nets are the 462 that the patch rerouted and the 268 that
-the ECO stage rerouted, less those that both did.
+rerouted. The patch listed 462 nets for rerouting and the ECO stage 268, all
+of which are among the patch's 462. The detailed router changed the wires of
+more nets than those, as the section on load changes below gives, so the
+540 are not the lists' nets alone.
 
 .. list-table:: Release 1.2 and release 1.3, sign-off's figures
    :header-rows: 1
@@ -269,10 +271,52 @@ in the file for each endpoint.
   u_seg_walker.walk_segment_left[18], +18.9 ps, whose new worst path runs
   through 4 pins that the old one did not.
 
-Every untouched endpoint keeps more than 79 ps of slack. Why the loads of
-nets that were not rerouted changed was not traced. Coupling to rerouted
-neighbours and the finishing stage's new density fill are the likely
-causes.
+Every untouched endpoint keeps more than 79 ps of slack.
+
+Load changes on untouched paths
+-------------------------------
+
+``make patch-loads`` (scripts/load_changes.py) was run afterwards on r28's
+build folder. For each stage of an untouched endpoint's path whose load
+moved by 0.05 fF or more, it takes the driver's net from the base's and the
+patched final SPEF and splits the change into ground capacitance and
+coupling by neighbour. It also compares every net's wires between the two
+final DEFs, as a set of segments with the taper mark left out, since the
+writer orders a net's segments as they are stored. Its output is
+runs/r28_release/loads.txt, and on an empty report it fails with ``FAIL load
+changes: no untouched endpoint with a load change in the report``.
+
+.. code-block:: text
+
+   routes: 512 nets differ between the DEFs, 285 of them listed as rerouted, 227 not listed; 177 listed nets unchanged
+   place13080:Y drives net13079: wire 18.804 -> 23.669 fF (+4.865), own route unchanged, 2 endpoints
+       coupling to _081767_ 0.000 -> 6.714 fF (+6.714), new neighbour, listed as rerouted
+   _098753_:Y drives _042986_: wire 22.877 -> 22.239 fF (-0.639), own route changed, not listed, 18 endpoints
+   summary: 24 driver pins; own route unchanged on 19, changed on 5
+   summary: coupling change +11.772 fF to nets listed as rerouted, -0.959 fF to nets rerouted without being listed, -2.906 fF to nets with unchanged routes, ground -1.432 fF
+
+The loads moved for two reasons.
+
+- On 19 of the 24 nets the route is unchanged, and the load moved because
+  a rerouted net now runs beside it. net13079, which cost
+  header_entries[0][506] and [1][506] 11.3 ps, gained 6.7 fF of coupling to
+  _081767_, a net that the patch rerouted, and lost 1.8 fF to ground where
+  the new wire took the place of ground coupling.
+- On 5 nets the detailed router changed the wires although neither the
+  patch nor the ECO stage listed them. _042986_, the net of _098753_ behind
+  the read responder's head offsets, is one of them. The router's repair
+  rips up nets in the regions around its violations, and 227 nets in all
+  were rerouted that way, 46 of them clock nets. Their wire capacitance
+  moved by -0.64 to +0.63 fF, on the clock nets by -0.18 to +0.63 fF. The
+  clock nets' changes account for the launch clock's later arrival on the
+  port paths, which was measured as about 1 ps and not traced net by net.
+
+Each of the 19 nets with an unchanged route has at least one neighbour
+whose route changed. Coupling to neighbours whose routes did not change
+moved too (-2.9 fF in all), and so did ground capacitance (-1.4 fF), which
+fits a new wire taking over part of the coupling between two old ones.
+Whether the finishing stage's density fill enters the extraction was not
+checked.
 
 Own checks
 ----------
@@ -326,8 +370,10 @@ folder was not made.
 The time of ``make signoff`` is 6 h 32 min 24 s with the stop left out, against
 the aim of 6 h, on a machine that r27's runs shared during the base.
 
-The load changes on nets that the patch did not reroute were not traced net
-by net. The hold buffer count was not measured with ``make hold-buffers`` on
+The load changes on nets that were not rerouted were traced afterwards
+(``make patch-loads``). The 227 nets that the router rerouted without a
+listing were found by comparing the DEFs, and the clock nets among them were
+not timed one by one. The hold buffer count was not measured with ``make hold-buffers`` on
 r28, since the patched build has no tree-stage database of its own. The
 count follows from the base, which equals r24's with 3,788, and from the
 patch's and the ECO stage's logs, which add none.

@@ -23,3 +23,14 @@ patch-moves: $(flow_results)/6_final.odb $(base_results)/6_final.odb scripts/end
 	$(call patch_endpoints,$(flow_results),new,$(patch_moves)/moved.txt)
 	$(patch_compare) --cells $(patch_folder)/patch.txt \
 		--nets $(flow_results)/reports/patch_rerouted.txt $(flow_results)/reports/eco_rerouted.txt | tee $(patch_moves)/report.txt
+
+# The load changes behind the untouched endpoints' moves: each driver's net in both extractions, its
+# ground and coupling capacitance by neighbour, and every net whose route differs between the two
+# final DEFs, listed for rerouting or not.
+.PHONY: patch-loads
+
+patch-loads: $(flow_results)/6_final.odb $(base_results)/6_final.odb scripts/load_changes.py
+	set -o pipefail; python3 scripts/load_changes.py --base $(base_results)/6_final.spef --new $(flow_results)/6_final.spef \
+		--base-def $(base_results)/6_final.def --new-def $(flow_results)/6_final.def --report $(patch_moves)/report.txt \
+		--rerouted $(flow_results)/reports/patch_rerouted.txt $(flow_results)/reports/eco_rerouted.txt \
+		| tee $(patch_moves)/loads.txt

@@ -124,8 +124,10 @@ with no data. Its layout is release 1.2's, changed by a functional ECO, and
    and one that is refuted is banned and the selection made again.
    flow/patch.tcl applies the edits to the base's routed database, removes
    the cells left without loads, places the new cells beside their loads
-   with every other cell locked, and reroutes only the nets that it touched
-   and those whose stored wire is cut on a pin.
+   with every other cell locked, and reroutes the nets that it touched and
+   those whose stored wire is cut on a pin. The detailed router's repair
+   also changes the wires of some nets near them (227 in r28, 46 of them
+   clock nets, found by `make patch-loads`).
 4. The ECO stage, the finishing stage, the views, the sign-off command with
    its [frozen] table against the base's final database, and the own checks
    run as for release 1.2.
@@ -177,10 +179,13 @@ stays open or unchecked is listed here.
   CI and the `--release` run shared it during the own checks.
 - 90 endpoint checks whose paths the patch touched neither before nor after
   moved by more than 2 ps in r27 and r28, the largest by +18.9 and -11.3 ps,
-  all with more than 79 ps of slack left. Loads changed on nets that were
-  not rerouted. Coupling to rerouted neighbours and the finishing stage's
-  new density fill are the likely causes, and neither was traced net by net
-  (runs/r28_release.rst).
+  all with more than 79 ps of slack left. `make patch-loads` traced their
+  load changes on r28. 19 of the 24 nets keep their routes and gained or
+  lost coupling to a rerouted neighbour, and 5 were rerouted by the detailed
+  router's repair without being listed, as were 222 other nets, 46 of them
+  clock nets. The clock nets' part in the launch clock's 1 ps was not timed
+  net by net, and whether the density fill enters the extraction was not
+  checked (runs/r28_release.rst).
 - flow/patch_cones.py finds the changed register inputs by simulation. A
   changed input that the patterns do not reach would be left unpatched, and
   only sign-off's equiv check of the final netlist against the new synthesis
@@ -295,6 +300,8 @@ an empty build folder. The flow and the sign-off command run on 12 threads.
 | `make base` | release 1.2's final database, built from commit f9c2faa in build/base on 12 threads |
 | `make base-compare reference=FOLDER` | the base's stage figures, ECO stage and final netlist, DEF and SPEF against those of another release 1.2 build |
 | `make patch` | the functional ECO on the base's routed database, with its list of patched register inputs, new and removed cells under build/iwe/patch and its rerouted nets in build/iwe/reports/patch_rerouted.txt |
+| `make patch-moves` | every endpoint's worst setup slack at SS and hold slack at FF on the base's and the patched final database, with the paths of those that moved by more than 2 ps, in build/iwe/patch/moves/report.txt |
+| `make patch-loads` | after `make patch-moves`, the load changes on the untouched endpoints' paths by ground and neighbour, and every net whose wires differ between the two final DEFs, in build/iwe/patch/moves/loads.txt |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20, 3 h 53 min in r24, and 6 h 32 min in r28 with the base, on a shared machine |
 | `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
