@@ -40,9 +40,10 @@ transcript: model-transcript
 	python3 model/check_transcript.py $(foreach run,$(transcript_runs),$(firstword $(wildcard build/signoff/function/bench/*$(run)*.log build/signoff/bench/bench/*$(run)*.log) missing-$(run)-log))
 
 # CI runs its two halves side by side, each on its own threads, and fails if either fails. The
-# flow half stops at global placement.
+# flow half stops at global placement. Its synthesis runs on one thread, and the source half ends
+# before the floorplan starts, so the flow half's later stages take 12 threads.
 ci_source_threads = 8
-ci_flow_threads = 6
+ci_flow_threads = 12
 
 ci:
 	@mkdir -p build/ci && rm -f build/ci/*.status
@@ -62,7 +63,7 @@ ci:
 ci-sources: function transcript forwarding-proof forwarding-proof-bad core-reset-sync-proof core-reset-sync-proof-bad
 
 ci-flow: global-place
-	$(MAKE) check-floorplan check-floorplan-bad early checked_database=$(flow_results)/3_3_place_gp.odb \
+	$(MAKE) -j 3 check-floorplan check-floorplan-bad early checked_database=$(flow_results)/3_3_place_gp.odb \
 		floorplan_check_args=--global-placement floorplan_unjudged='macro halos'
 
 # The whole sign-off: the flow to GDS, the hand-off views, the sign-off command on both modes and
