@@ -289,6 +289,12 @@ off it.
 
 The whole block is built and judged with `make signoff` from a checkout with
 an empty build folder. The flow and the sign-off command run on 12 threads.
+Stages that do not depend on each other run side by side, at most three at a
+time. The base's flow runs beside the new synthesis, the base's finishing
+stage beside the patch, and the views' timing sessions beside each other. The
+own checks that do not read the sign-off command's results run two at a time
+beside that command, and `layout-ir-record` and `layout-checks-bad`, which
+read its IR results, run after it.
 
 | command | what it does |
 |---|---|
