@@ -525,29 +525,29 @@ views check holds them to the routed tree.
      - value
      - run
    * - core_clk insertion delay at SS
-     - 271.6 to 345.8 ps
-     - r28_release
+     - 271.3 to 345.6 ps
+     - r30_fresh_clone
    * - core_clk insertion delay at FF
-     - 174.9 to 228.2 ps
-     - r28_release
+     - 174.8 to 228.1 ps
+     - r30_fresh_clone
    * - core_clk insertion delay at TT
-     - 210.8 to 270.6 ps
-     - r28_release
+     - 210.7 to 270.5 ps
+     - r30_fresh_clone
    * - apb_clk insertion delay at SS
-     - 96.6 to 187.9 ps
-     - r28_release
+     - 96.6 to 187.8 ps
+     - r30_fresh_clone
    * - apb_clk insertion delay at FF
      - 62.4 to 133.8 ps
-     - r28_release
+     - r30_fresh_clone
    * - apb_clk insertion delay at TT
      - 75.0 to 154.3 ps
-     - r28_release
+     - r30_fresh_clone
    * - core_clk port registers from their mean arrival, SS / TT / FF
      - 31.0 / 25.7 / 23.0 ps
      - r28_release
    * - mean core_clk arrival at the registers, SS / TT / FF
-     - 331.9 / 250.9 / 205.7 ps
-     - r28_release
+     - 331.8 / 250.8 / 205.6 ps
+     - r30_fresh_clone
    * - power at TT on the workload
      - 105.9 mW
      - r28_release

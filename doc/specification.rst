@@ -886,7 +886,8 @@ Layout as built
 ---------------
 
 Run r28 built the layout of release 1.3 from the sources of commit 893a4e6,
-as release 1.2's layout with a functional ECO.
+as release 1.2's layout with a functional ECO, and run r30 built it again
+from commit a022521 with the same sign-off figures.
 Its main figures against the targets of the sections above are these. The
 margin is the target less the figure, so a negative margin is a miss.
 
@@ -912,7 +913,7 @@ margin is the target less the figure, so a negative margin is a miss.
      - 1.3 / 3.1 points
    * - core_clk insertion at SS, earliest to latest pin
      - none
-     - 271.6 to 345.8 ps
+     - 271.3 to 345.6 ps, from r30
      - none
    * - core_clk port registers from their mean arrival, SS
      - 30 ps

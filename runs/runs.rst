@@ -312,12 +312,22 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 92,953
      - 22,695
+   * - r30_fresh_clone
+     - 32
+     - make signoff in a fresh clone as one command, base and functional ECO, release 1.3; SIGNOFF PASS, --release PASS
+     - +9.6
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 92,953
+     - 22,695
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
 macros. Overflow is the global router's, and DRC counts the detailed router's
 markers that remained. r25's database equals r24's, so its timing and counts
-are r24's sign-off figures. r28's base equals r24's too, and r29's results equal r28's. r26's slacks are
+are r24's sign-off figures. r28's base equals r24's too, and r29's and r30's sign-off figures equal r28's. r26's slacks are
 from the ECO stage's own extraction of the patched database, at the flow's
 corners, since sign-off did not run on it. The sign-off command's excerpts under runs/ give
 no local build path.

@@ -10,14 +10,16 @@ one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros,
 on a die of 291.6 um by 146.88 um.
 
-![Routed iwe, release run r28 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r28_release/routed_small.png)
+![Routed iwe, release 1.3 from run r28, drawn the same from r30 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r28_release/routed_small.png)
 
-Release 1.3 is commit e83dc3a, the commit that brought its row to the
-release table below. Its design sources equal those of commit 893a4e6,
-whose build run r28 made with `make signoff` in a fresh clone, to SIGNOFF
-PASS, and `signoff run signoff/iwe.toml --release` on its results passed
-too. The clone was brought
-forward during the run, as runs/r28_release.rst gives. Release 1.3 answers a
+Release 1.3 is the commit that brought run r30 to the release table below.
+Its design sources equal those of commit a022521, which r30 built with one
+`make signoff` in a fresh clone with an empty build folder, to SIGNOFF PASS,
+and `signoff run signoff/iwe.toml --release` on its results passed too.
+Release 1.3 was first named at commit e83dc3a after run r28, which made the
+same patch and the same sign-off figures from commit 893a4e6 but was
+interrupted and brought forward while it ran (runs/r28_release.rst).
+Release 1.3 answers a
 READ of length 0 with one empty READ response (InfiniBand Architecture
 Specification, Volume 1, compliance statement C9-88), and its layout is
 release 1.2's, changed by a functional ECO. Release 1.2 (commit f9c2faa, run
@@ -35,8 +37,10 @@ of the segment walker's select stage: end offsets in the segment banks
 
 ## Targets and results
 
-Every figure comes from the release run r28, `make signoff` in a fresh
-clone that ended on commit 893a4e6, unless the table names another run. Figures that rest on
+Every figure comes from run r28, `make signoff` in a fresh clone that ended
+on commit 893a4e6, unless the table names another run. The release run r30
+gave every sign-off line and own check line of r28 again, from commit
+a022521 (runs/r30_fresh_clone.rst). Figures that rest on
 the macros' typical-only timing views are estimates at SS and FF.
 
 | target | limit | measured | run | commit |
@@ -78,7 +82,7 @@ the macros' typical-only timing views are estimates at SS and FF.
 | 1.0 | 615d916 | r15 | SIGNOFF FAIL, also with `--release` | first hand-off; two rows stayed open, setup at SS (-6.9 ps on 7 endpoints) and clock pin slew at TT (66.7 ps against 60 ps) |
 | 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 | 1.2 | f9c2faa | r24 | SIGNOFF PASS, also with `--release` | the same RTL, outline, floorplan, power grid, margins and limits as 1.1; scan chains stitched along the clock tree, synthesis buffers removed before global placement, the ECO on sign-off's port reference and BUFx6f leaf drivers took the hold buffers from 8,476 to 3,788, the placed instances from 97,658 to 92,845 and power at TT from 108.3 to 105.9 mW |
-| 1.3 | e83dc3a | r28 | SIGNOFF PASS, also with `--release` | a READ of length 0 is answered with one empty READ response and not counted in READ_REJECTED (commit cb44554); the layout is release 1.2's with a functional ECO of 110 cells added and 2 removed, 540 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.2's final database |
+| 1.3 | named in the paragraph above | r30, first r28 at commit e83dc3a | SIGNOFF PASS, also with `--release` | a READ of length 0 is answered with one empty READ response and not counted in READ_REJECTED (commit cb44554); the layout is release 1.2's with a functional ECO of 110 cells added and 2 removed, 540 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.2's final database |
 
 Each release's design sources equal those of the commit that its run
 built. These commands compare them and print nothing.
@@ -86,6 +90,7 @@ built. These commands compare them and print nothing.
     git diff --stat 54aa0e4 92ac380 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a32e034 f9c2faa -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat 893a4e6 e83dc3a -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+    git diff --stat a022521 HEAD -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
 CI's side-by-side halves came after release 1.1, in commit ead1f6e, and
 change no stage of the flow.
@@ -93,14 +98,15 @@ change no stage of the flow.
 A release is rebuilt by checking out its commit and running `make signoff`
 from an empty build folder. Releases 1.1 and 1.2 stay buildable from their
 commits. On 12 threads r16 took 5 h 20 min, r17 2 h 45 min on a second
-machine of the same kind, r24 3 h 53 min, and r28, base and ECO together,
-6 h 32 min with its stop left out. `make base` rebuilds release 1.2's final
+machine of the same kind, r24 3 h 53 min, r28, base and ECO together,
+6 h 32 min with its stop left out, and r30, base and ECO together with the
+stages side by side, 3 h 18 min on a faster machine. `make base` rebuilds release 1.2's final
 database from commit f9c2faa alone, without views or sign-off, and took
 3 h 22 min in r25 on a shared machine. r28's base equals r24's in every
 stage figure, the ECO stage and the final netlist, DEF and SPEF, the second
 reproduction of release 1.2. The records are runs/r15_release.rst,
-runs/r16_closing.rst, runs/r17_reproduction.rst, runs/r24_release.rst and
-runs/r28_release.rst.
+runs/r16_closing.rst, runs/r17_reproduction.rst, runs/r24_release.rst,
+runs/r28_release.rst and runs/r30_fresh_clone.rst.
 The runs that led to release 1.2 are recorded in runs/r18_scan_order.rst to
 runs/r23_leaf_drivers.rst.
 
@@ -141,8 +147,9 @@ with no data. Its layout is release 1.2's, changed by a functional ECO, and
 | base | r25 reproduces r24 exactly (runs/r25_base_reproduction.rst) |
 | patch on a copy of r24's database | run r26 (runs/r26_patch.rst): 8 register inputs, 110 cells added, 2 removed, 464 nets rerouted, 0 router markers; the ECO stage stopped with EST-0104 |
 | ECO stage, sign-off on the copy | run r27 (runs/r27_patch_signoff.rst): the fillers are removed before the parasitics estimate (commit a716abe), and the patch proves its reuses by SAT (commit d1a142c); SIGNOFF PASS, [frozen] 110 cells added, 2 removed, 0 resized, 0 moved, 540 nets rerouted; setup at SS +9.64 ps, hold at FF +3.86 ps |
-| base in the release run | r28's base equals r24's (`make base-compare`) |
-| release run | r28 (runs/r28_release.rst): SIGNOFF PASS, `--release` PASS |
+| base in the release run | r28's base equals r24's (`make base-compare`); r30's base was not compared file by file, and its patch, ECO stage and sign-off lines equal r28's |
+| stages side by side | run r29 (runs/r29_schedule.rst) on a copy of r28's routed base: results equal r28's, 2 h 36 min after the base's ECO stage against 3 h 16 min |
+| release run | r30 (runs/r30_fresh_clone.rst), one command from a fresh clone: SIGNOFF PASS, `--release` PASS; r28 (runs/r28_release.rst) first |
 
 The targets of release 1.3 against release 1.2 are these, from r28 unless
 another run is named.
@@ -159,24 +166,25 @@ another run is named.
 | bench | 12 runs pass | 12 runs pass on the RTL and on both netlists (24 of 24 gatesim runs) |
 | mutants, coverage | 28 of 30, 20 of 20; 99.8% / 99.5% | 28 of 30, 20 of 20; 99.8% / 99.5% |
 | base reproduction | built once | r25 and r28 equal r24 |
-| `make signoff`, fresh clone, 12 threads | 3 h 53 min | 6 h 32 min with its stop left out, missed; the machine was shared with other runs, and the run was not one uninterrupted command (runs/r28_release.rst) |
-| CI on a fresh clone | 1,537 s | 2,326 s, passed, with the release run's own checks and its `--release` run sharing the machine; not timed on an idle machine |
+| `make signoff`, fresh clone, 12 threads | 3 h 53 min | 3 h 18 min in r30, one command, on a machine that ran the base's stages in 5,182 s where r25 took 9,103 s; on r24's and r28's machines the measured parts sum to 5 h 13 min and 5 h 51 min; r28 took 6 h 32 min with its stop left out |
+| CI on a fresh clone | 1,537 s | 911 s for commit ddfd466 on r30's machine, where release 1.2's commit 6371db0 took 1,033 s; 2,198 s for commit bb65ffd on an earlier machine; each with an empty HOME and nothing else running |
 
 ## Open items
 
 Release 1.3 has no open sign-off row, and signoff/pending is empty. What
 stays open or unchecked is listed here.
 
-- r28 was not one uninterrupted `make signoff` of one commit. The clone was
-  brought forward three times while it ran, and make stopped once, when the
-  flattening of the base's synthesis ran before the platform existed
-  (commit 44e172b). No stage read a file that changed after the stage had
-  run, which was reasoned from the commits' file lists, and a single run of
-  commit 893a4e6 was not made.
-- `make signoff` took 6 h 32 min in r28 with the stop left out, against the
-  aim of 6 h. Runs on a copy of the build shared the machine during the
-  base's stages, whose detailed route took 86 min against r25's 76 min, and
-  CI and the `--release` run shared it during the own checks.
+- r30's results were compared with r28's through r28's excerpts under
+  runs/ and runs/signoff.csv, since r28's build folder was no longer at
+  hand. The patch's list, every sign-off line but for its seconds, every own
+  check line, the 15 recorded figures, the layout picture and the reports
+  of `make patch-moves` and `make patch-loads` are equal. r30's final GDS,
+  DEF, SPEF and views were not compared file by file with r28's, nor its
+  base with r24's.
+- `make signoff` met its aim of 6 h in r30 (3 h 18 min) on a machine that
+  runs the flow about twice as fast as those of r24 and r28. On those
+  machines its time is a sum of measured parts (5 h 13 min with r24's base,
+  5 h 51 min with r28's) and was not run as one command.
 - 90 endpoint checks whose paths the patch touched neither before nor after
   moved by more than 2 ps in r27 and r28, the largest by +18.9 and -11.3 ps,
   all with more than 79 ps of slack left. `make patch-loads` traced their
@@ -237,16 +245,16 @@ stays open or unchecked is listed here.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI misses its aim of 20 minutes. It took 1,866 s (31 min) on a fresh
-  clone of commit e20cc7c with its halves side by side and the machine
-  otherwise idle, and 1,537 s (26 min) on a fresh clone of commit 6371db0
-  with an empty HOME, the source half ending after 250 s. The flow half
-  alone sets that time. Global placement still takes 15 minutes of it on 6
-  threads, most of it in the resizer's timing-driven iterations, and
-  synthesis 8 minutes. On a fresh clone of commit 893a4e6 it passed in
-  2,326 s, while release 1.3's own checks and its `--release` run shared the
-  machine, so that time is not comparable, and CI for release 1.3 was not
-  timed on an idle machine.
+- CI meets its aim of 20 minutes only on r30's machine, where it took
+  911 s (15 min) for commit ddfd466 and 1,033 s for release 1.2's commit
+  6371db0. On the earlier machines it took 1,537 s (26 min) for commit
+  6371db0 and 2,198 s (37 min) for commit bb65ffd, idle and with an empty
+  HOME. The flow half alone sets that time, and global placement is its
+  largest part. Release 1.3's netlist takes 15 routability iterations there
+  where release 1.2's takes 11, which the 12 threads of commit 94e7751 more
+  than made up for on r30's machine (placement to the end of global
+  placement 437 s against 514 s). CI of a release
+  1.3 commit was not timed on the earlier machines with these threads.
 
 ## Tools
 
@@ -265,27 +273,33 @@ its own, and fails if either half fails. The source half, on 8 threads, runs
 the lock, design, bench, coverage and mutants checks, the reference model on
 the transcripts of the workload run and of the run with the READs of length 0,
 and the forwarding proof and the bridge's core
-reset proof, each with its false claim. The flow half, on 6 threads, runs
+reset proof, each with its false claim. The flow half, on 12 threads, runs
 synthesis, the floorplan and global placement, then the early sign-off run
-and the floorplan check (with its expected failure on a broken copy) on the
-globally placed database. Before legalization the floorplan check does not
+and the floorplan check (with its expected failure on a broken copy) side
+by side on the globally placed database. Synthesis runs on one thread, and
+the source half ends before the floorplan starts. Before legalization the floorplan check does not
 judge the macro halos, and says so.
 
 `bash .ci/run` was timed on fresh clones with an empty build folder and an
 empty HOME. Other runs shared the machine at the first two timings, with a
-load average of 7 to 11 on its 15 cores, and nothing else ran at the third. The flow half sets the time, and global placement
+load average of 7 to 11 on its 15 cores, and nothing else ran at the third.
+The last two were timed one after the other on the machine of run r30,
+which runs the flow about twice as fast, with nothing else running. Commit
+6371db0 is release 1.2's, with the flow half on 6 threads, and commit
+ddfd466 has the flow half on 12 threads. The parts leave out the 3 s in which
+`.ci/run` checks its packages. The flow half sets the time, and global placement
 is the largest part of it. Commit e9e5f43 removes synthesis's buffers ahead
 of global placement (runs/r19_placement_buffers.rst), which took 8 minutes
 off it.
 
-| part, in seconds | commit ead1f6e | commit e9e5f43 | commit e20cc7c, alone |
-|---|---|---|---|
-| source half, all of it | 260 | 282 | 271 |
-| flow half: platform and synthesis | 430 | 523 | 521 |
-| flow half: floorplan | 169 | 232 | 234 |
-| flow half: placement to the end of global placement | 1,435 | 977 | 936 |
-| flow half: floorplan check, its broken copy and the early run | 125 | 137 | 175 |
-| CI in all, the halves side by side | 2,171 | 1,869 | 1,866 |
+| part, in seconds | commit ead1f6e | commit e9e5f43 | commit e20cc7c, alone | commit 6371db0, r30's machine | commit ddfd466, r30's machine |
+|---|---|---|---|---|---|
+| source half, all of it | 260 | 282 | 271 | 178 | 190 |
+| flow half: platform and synthesis | 430 | 523 | 521 | 273 | 254 |
+| flow half: floorplan | 169 | 232 | 234 | 129 | 122 |
+| flow half: placement to the end of global placement | 1,435 | 977 | 936 | 514 | 437 |
+| flow half: floorplan check, its broken copy and the early run | 125 | 137 | 175 | 114 | 95 |
+| CI in all, the halves side by side | 2,171 | 1,869 | 1,866 | 1,033 | 911 |
 
 The whole block is built and judged with `make signoff` from a checkout with
 an empty build folder. The flow and the sign-off command run on 12 threads.
@@ -309,7 +323,7 @@ read its IR results, run after it.
 | `make patch-moves` | every endpoint's worst setup slack at SS and hold slack at FF on the base's and the patched final database, with the paths of those that moved by more than 2 ps, in build/iwe/patch/moves/report.txt |
 | `make patch-loads` | after `make patch-moves`, the load changes on the untouched endpoints' paths by ground and neighbour, and every net whose wires differ between the two final DEFs, in build/iwe/patch/moves/loads.txt |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20, 3 h 53 min in r24, and 6 h 32 min in r28 with the base, on a shared machine |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20, 3 h 53 min in r24, 6 h 32 min in r28 with the base, on a shared machine, and 3 h 18 min in r30 with the base and the stages side by side, on a faster machine |
 | `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
 | `make hold-study` | adds FF hold slack with and without the hold buffers, and the placement estimate against extraction, in build/hold/report.txt |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
