@@ -16,11 +16,13 @@ include scripts/layout_checks.mk
 include scripts/formal.mk
 include scripts/hold_study.mk
 include scripts/endpoint_moves.mk
+include scripts/reset_domains.mk
 
 # The package's HOST_READ_MAX states the host read limit and no unit reads it, which Verilator 5.046
-# reports as an unused parameter.
+# reports as an unused parameter. A synchronizer's first stage output is left open where only its
+# second stage is used.
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-MODDUP -Irtl \
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-MODDUP -Wno-PINCONNECTEMPTY -Irtl \
 		$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 		macros/*.sv --top-module iwe
 

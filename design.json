@@ -74,7 +74,7 @@
       "+test=read_hazards,forwarding",
       "+test=errors,zero_length_order,zero_length_keys,zero_length_wrong_qp,zero_length_limits",
       "+test=pdus,large_segments",
-      "+test=core_reset",
+      "+test=core_reset,reset_after_release",
       "+test=apb_reset",
       "+test=resets",
       "+test=backpressure",

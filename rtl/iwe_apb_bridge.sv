@@ -28,6 +28,7 @@ module iwe_apb_bridge (
   logic [31:0] port_data;
 
   logic acknowledge_synchronized;
+  logic core_reset_sampled;
   logic core_reset_synchronized;
   logic core_running;
   logic [1:0] settle_count;
@@ -58,24 +59,27 @@ module iwe_apb_bridge (
 
   // handshake and core reset from the core clock domain
   iwe_sync u_acknowledge_sync (
-    .clock    (clock),
-    .reset_n  (reset_n),
-    .data_in  (acknowledge),
-    .data_out (acknowledge_synchronized)
+    .clock        (clock),
+    .data_in      (acknowledge),
+    .first_stage  (),
+    .data_out     (acknowledge_synchronized)
   );
 
   // The core reset asserts asynchronously to this clock, so its assertion
-  // only counts once synchronized. Its release comes from a reset
-  // synchronizer in this clock and counts at once, so that an access started
-  // right after the core reset ends is not refused.
+  // counts only once it has passed both stages. Its release comes from a
+  // reset synchronizer in this clock, rises on an edge, and counts from the
+  // first stage. No other flop here samples the core reset, so all of them
+  // act on one value of it. The first stage can go metastable only when an
+  // assertion follows a release within two cycles, and it then has a whole
+  // cycle to settle.
   iwe_sync u_core_reset_sync (
-    .clock    (clock),
-    .reset_n  (reset_n),
-    .data_in  (core_reset_n),
-    .data_out (core_reset_synchronized)
+    .clock        (clock),
+    .data_in      (core_reset_n),
+    .first_stage  (core_reset_sampled),
+    .data_out     (core_reset_synchronized)
   );
 
-  assign core_running = core_reset_n | core_reset_synchronized | ~settled;
+  assign core_running = core_reset_sampled | core_reset_synchronized | ~settled;
 
   // After reset the synchronizers fill for three cycles before the first
   // request, so that an acknowledge still high from before is seen.

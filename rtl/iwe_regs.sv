@@ -55,10 +55,10 @@ module iwe_regs
 
   // request from the APB clock domain
   iwe_sync u_request_sync (
-    .clock    (clock),
-    .reset_n  (reset_n),
-    .data_in  (request),
-    .data_out (request_synchronized)
+    .clock        (clock),
+    .data_in      (request),
+    .first_stage  (),
+    .data_out     (request_synchronized)
   );
 
   // A request still high from before the reset is never served: after reset

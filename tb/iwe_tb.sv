@@ -2385,6 +2385,164 @@ module iwe_tb;
     mixed_traffic(1000);
   endtask
 
+  // A second core reset in each of the first six apb_clk cycles after a core
+  // reset ends, while an access whose setup phase is the first cycle after the
+  // release is in flight. Every access here must end within
+  // RELEASE_ACCESS_CYCLES apb_clk cycles of the start of its setup phase, so
+  // that a port that hangs fails at once. The interface specification (Core
+  // reset) lets an access in progress at an assertion end no later than the
+  // fourth apb_clk edge after it, also when the previous reset ended shortly
+  // before.
+  localparam int RELEASE_ACCESS_CYCLES = 16;
+  localparam int RELEASE_END_EDGE = 4;
+
+  int release_access_worst;
+
+  task automatic begin_access(logic write, logic [11:0] address, logic [31:0] data);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request_may_abandon = 1'b0;
+    apb_request = 1'b1;
+  endtask
+
+  // edge 1 starts the setup phase, end_edge is the edge that sampled apb_pready
+  task automatic access_end(output int end_edge, output logic ended);
+    end_edge = 0;
+    while (apb_request && end_edge <= RELEASE_ACCESS_CYCLES) begin
+      @(posedge apb_clk);
+      end_edge++;
+      #0.1;
+    end
+    ended = !apb_request;
+    if (!ended) begin
+      fail($sformatf("APB %s at %03h still in progress %0d apb_clk cycles after its setup phase began",
+                     access_name(apb_request_write), apb_request_address, RELEASE_ACCESS_CYCLES));
+    end else if (end_edge - 1 > release_access_worst) begin
+      release_access_worst = end_edge - 1;
+    end
+  endtask
+
+  task automatic expect_access(logic write, logic [11:0] address, logic [31:0] data, logic [31:0] expected);
+    int end_edge;
+    logic ended;
+    begin_access(write, address, data);
+    access_end(end_edge, ended);
+    if (!ended) begin
+      return;
+    end
+    if (apb_result_error) begin
+      fail($sformatf("APB %s at %03h after the second core reset ended with PSLVERR", access_name(write), address));
+    end else if (!write && apb_result_data != expected) begin
+      fail($sformatf("register %03h reads %08h after the second core reset, expected %08h", address, apb_result_data,
+                     expected));
+    end
+  endtask
+
+  task automatic test_reset_after_release();
+    int normal_count [1:6];
+    int error_count [1:6];
+    int latest_edge [1:6];
+    logic write;
+    logic [11:0] address;
+    logic [31:0] written;
+    logic [31:0] rewritten;
+    int q;
+    int end_edge;
+    logic ended;
+    real offset;
+    watchdog_ns = 200000.0;
+    release_access_worst = 0;
+    for (int k = 1; k <= 6; k++) begin
+      normal_count[k] = 0;
+      error_count[k] = 0;
+      latest_edge[k] = 0;
+    end
+
+    // second reset just after an edge, mid-cycle and just before an edge of cycle k;
+    // the access writes QP_CONFIG[q], reads ID, writes again, then reads QP_CONFIG[q]
+    for (int k = 1; k <= 6; k++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          offset = phase == 0 ? 0.2 : (phase == 1 ? 5.0 : 9.8);
+          q = random_range(0, NUM_QP - 1);
+          written = {23'd0, 1'(random32()), 5'd0, 3'(random_range(1, 4))};
+          write = kind % 2 == 0;
+          address = kind == 1 ? 12'h000 : 12'h400 + 12'(4 * q);
+          mixed_traffic(random_range(20, 200));
+
+          // first reset, asserted 3 or 8.5 ns after an apb_clk edge
+          @(posedge apb_clk);
+          #((k + phase + kind) % 2 == 0 ? 3.0 : 8.5);
+          core_reset(core_reset_ns());
+
+          begin_access(write, address, write ? written : 32'd0);
+          fork
+            access_end(end_edge, ended);
+            begin
+              repeat (k) @(posedge apb_clk);
+              #(offset);
+              if (!apb_request) begin
+                fail($sformatf("the APB %s ended before the second core reset in cycle %0d", access_name(write), k));
+              end
+              core_reset(core_reset_ns());
+            end
+          join
+          if (!ended) begin
+            return;
+          end
+          $display("reset_after_release: second reset %0.1f ns into cycle %0d, APB %s at %03h ended on edge %0d after it with PSLVERR %0d",
+                   offset, k, access_name(write), address, end_edge - k, apb_result_error);
+
+          // the access in flight
+          if (end_edge - k > RELEASE_END_EDGE) begin
+            fail($sformatf("APB %s at %03h ended on apb_clk edge %0d after the second core reset asserted, at the latest edge %0d",
+                           access_name(write), address, end_edge - k, RELEASE_END_EDGE));
+          end
+          if (k == 1 && !apb_result_error) begin
+            fail($sformatf("APB %s at %03h, whose setup phase was sampled in core reset, ended without PSLVERR",
+                           access_name(write), address));
+          end
+          if (!apb_result_error && !write) begin
+            if (apb_result_data != (kind == 1 ? 32'h4957_4501 : 32'h0000_0105)) begin
+              fail($sformatf("APB read at %03h in flight at the second core reset returned %08h", address,
+                             apb_result_data));
+            end
+          end
+          if (apb_result_error) begin
+            error_count[k]++;
+          end else begin
+            normal_count[k]++;
+          end
+          if (end_edge - k > latest_edge[k]) begin
+            latest_edge[k] = end_edge - k;
+          end
+
+          // The first access starts in cycle 1 after the release. QP_CONFIG[q]
+          // must hold its reset value, with nothing of the write in flight.
+          expect_access(1'b0, 12'h400 + 12'(4 * q), 32'd0, 32'h0000_0105);
+          after_core_reset();
+          rewritten = {23'd0, 1'b1, 5'd0, 3'(random_range(1, 4))};
+          expect_access(1'b1, 12'h400 + 12'(4 * q), rewritten, 32'd0);
+          expect_access(1'b0, 12'h000, 32'd0, 32'h4957_4501);
+          expect_access(1'b0, 12'h400 + 12'(4 * q), 32'd0, rewritten);
+          expect_access(1'b0, 12'h400 + 12'(4 * ((q + 1) % NUM_QP)), 32'd0, 32'h0000_0105);
+        end
+      end
+    end
+    for (int k = 1; k <= 6; k++) begin
+      $display("reset_after_release: second reset in cycle %0d: %0d accesses completed normally, %0d with PSLVERR, the last on edge %0d",
+               k, normal_count[k], error_count[k], latest_edge[k]);
+    end
+    $display("reset_after_release: longest access %0d apb_clk cycles, bound %0d", release_access_worst,
+             RELEASE_ACCESS_CYCLES);
+
+    // traffic again
+    mixed_traffic(1000);
+    traffic_drain(40000);
+    check_registers();
+  endtask
+
   // backpressure on every port
   task automatic test_backpressure();
     command_t c;
@@ -2813,6 +2971,7 @@ module iwe_tb;
         "core_reset": test_core_reset();
         "apb_reset": test_apb_reset();
         "resets": test_resets();
+        "reset_after_release": test_reset_after_release();
         "backpressure": test_backpressure();
         "registers": test_registers();
         "random": test_random();

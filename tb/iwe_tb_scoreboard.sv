@@ -217,7 +217,10 @@ module iwe_tb_scoreboard
   int apb_reset_errors;
   realtime core_reset_fall_time;
   realtime reset_release_time;
+  realtime core_release_time;
   realtime apb_edge_time;
+  realtime apb_previous_edge_time;
+  logic apb_release_in_setup;
   logic apb_reset_free;
   int credit_min;
   int credit_max;
@@ -302,6 +305,9 @@ module iwe_tb_scoreboard
     apb_grace_edges = 0;
     core_reset_fall_time = -1.0;
     reset_release_time = 0.0;
+    core_release_time = -1.0;
+    apb_previous_edge_time = -1.0;
+    apb_release_in_setup = 1'b0;
     apb_reset_errors = 0;
     for (int e = 1; e <= APB_RESET_GRACE; e++) begin
       apb_reset_normal[e] = 0;
@@ -1232,6 +1238,10 @@ module iwe_tb_scoreboard
     reset_release_time = $realtime;
   end
 
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+  end
+
   always @(negedge apb_rst_n) begin
     if (apb_active) begin
       abandon_access();
@@ -1369,6 +1379,7 @@ module iwe_tb_scoreboard
   endfunction
 
   always @(posedge apb_clk) begin
+    apb_previous_edge_time = apb_edge_time;
     apb_edge_time = $realtime;
     if (armed) begin
       monitor_apb();
@@ -1389,6 +1400,7 @@ module iwe_tb_scoreboard
       apb_access_data = apb_pwdata;
       apb_start_cycle = cycle;
       apb_started_in_reset = !core_rst_n;
+      apb_release_in_setup = core_rst_n && core_release_time > apb_previous_edge_time;
       apb_core_reset_seen = !core_rst_n;
       apb_grace_edges = APB_RESET_GRACE + 1;
       apb_reset_free = 1'b0;
@@ -1413,6 +1425,9 @@ module iwe_tb_scoreboard
                          access_name(apb_access_write), apb_access_address, apb_grace_edges, apb_pslverr, expect_error));
         end
         apb_reset_normal[apb_grace_edges]++;
+      end else if (apb_release_in_setup && apb_pslverr) begin
+        // A setup phase that contains the core reset's release may end
+        // either way, and the error has no effect.
       end else if (apb_core_reset_seen) begin
         if (!apb_pslverr) begin
           fail($sformatf("APB %s at %03h during a core reset completed without PSLVERR",
