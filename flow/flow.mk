@@ -112,7 +112,7 @@ $(flow_results)/5_1_grt.odb: $(flow_results)/4_cts.odb $(flow_stamps)/grt.sha256
 
 # detailed route and filler cells, then the ECO stage, which writes the database that the finishing
 # stage reads
-# From release 1.3 the routed database is release 1.2's with the new synthesis patched in
+# From release 1.3 the routed database is the previous release's with the new synthesis patched in
 # (flow/patch.mk). With patch=0 the new synthesis goes through the whole flow instead.
 patch ?= 1
 

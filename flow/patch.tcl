@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 close $out
 exec python3 flow/patch_cones.py --base $folder/base.json --new $folder/new.json \
     --libraries $::env(PLATFORM_DIR)/lib/NLDM --cells $folder/cells.txt --edits $folder/edits.tcl \
-    --report $folder/patch.txt >@ stdout
+    --report $folder/patch.txt --prefix $::env(PATCH_PREFIX) --inserted scan_out* >@ stdout
 
 source flow/reroute.tcl
 log_cmd global_route -start_incremental

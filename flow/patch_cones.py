@@ -1,5 +1,6 @@
 import argparse
 import collections
+import fnmatch
 import glob
 import gzip
 import json
@@ -16,7 +17,8 @@ parser.add_argument("--libraries", required=True, help="folder of the platform's
 parser.add_argument("--cells", required=True, help="instances of the base database, name and master")
 parser.add_argument("--edits", required=True, help="Tcl edits to write")
 parser.add_argument("--report", required=True, help="list of patched pins and new cells to write")
-parser.add_argument("--prefix", default="patch13")
+parser.add_argument("--prefix", required=True, help="name of the new cells, before their number")
+parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout drives and the RTL ties")
 arguments = parser.parse_args()
 
 sys.setrecursionlimit(200000)
@@ -194,9 +196,12 @@ for bit, (kind, name, pin) in base.driver.items():
     base_bits[(kind, name, pin)] = bit
 
 # sinks whose function changed
+# The scan chains, which the layout adds, end on output ports that the RTL ties low.
 base_sinks = dict(base.sinks())
 changed = []
 for key, bit in new.sinks():
+    if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.inserted):
+        continue
     if key not in base_sinks:
         raise SystemExit(f"sink {key} has no counterpart in the base")
     if new.value(bit) != base.value(base_sinks[key]):
@@ -547,6 +552,37 @@ while True:
         else:
             _, key, _, _, (form, first, second, inner), _, _ = claim
             banned_rectification.add((key, form, first, second, inner))
+
+# asynchronous set and reset pins
+# A register that the new RTL resets synchronously has no set or reset pin in the new synthesis, and
+# its pin in the database is tied to the constant that keeps it inactive. The constant is taken from
+# the register's other such pin, which the base already ties high.
+asynchronous_pins = ("SETN", "RESETN")
+
+
+def tied_high(netlist, bit):
+    if isinstance(bit, str):
+        return bit == "1"
+    kind, name, _ = netlist.driver[bit]
+    return kind == "cell" and netlist.cells[name]["type"].startswith("TIEHI")
+
+
+for name, cell in sorted(new.cells.items()):
+    if not sequential.match(cell["type"]):
+        continue
+    base_name = base_names[register(name)]
+    base_cell = base.cells[base_name]
+    for pin in asynchronous_pins:
+        if pin not in base_cell["connections"] or pin in cell["connections"]:
+            continue
+        if tied_high(base, base_cell["connections"][pin][0]):
+            continue
+        sources = [p for p in asynchronous_pins if p in base_cell["connections"] and tied_high(base, base_cell["connections"][p][0])]
+        if not sources:
+            raise SystemExit(f"{base_name} has no pin tied high to take for {pin}")
+        target = tcl_reference(base, "cell", base_name, pin)
+        edits.append(f"patch_rewire {target} [patch_net_of {tcl_reference(base, 'cell', base_name, sources[0])}]")
+        rewired.append((("pin", register(name), pin), f"tied high with {sources[0]}", 0))
 
 # fanout of reused nets
 # Synthesis buffers a node with many loads, and the patch goes through those buffers, so a reused

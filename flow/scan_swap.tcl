@@ -1,8 +1,8 @@
 # scan flops
 # Each plain flop becomes the scan flop of the same drive, SE on scan_en and SI open until the
 # chains are stitched after global placement. SDFH has the same QN polarity as DFFHQN. The
-# synchronizer flops have an asynchronous reset (DFFASRHQN), which no scan flop has, so they
-# stay plain, as do the macros.
+# reset synchronizers' flops have an asynchronous clear (DFFASRHQN), which no scan flop has, so
+# they stay plain, as do the macros.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
