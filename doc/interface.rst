@@ -554,6 +554,8 @@ beat 0 of an event.
    * - [127:64]
      - reserved
 
+The two beats of a READ request may be separated by idle cycles.
+
 .. list-table:: SCSI Response (type 2), one beat
    :header-rows: 1
    :widths: 20 80
@@ -648,10 +650,11 @@ Each QP keeps a list of its accepted READs, NAKs and retire markers in the
 order of arrival. The QPs that have work and are enabled are served
 round-robin, one packet, one NAK or one retire marker per turn. A QP whose
 QP_CONFIG enable bit is 0 is skipped and keeps its list. The lists share an
-inbound READ queue of 128 entries. When an event cannot be stored, rx_ready
-stays low until there is room, so no accepted event is lost. The entries of a
-disabled QP stay in the queue, so a disabled QP with queued requests can fill
-it and hold rx for every QP.
+inbound READ queue of 128 entries. Besides the 128 queue entries, each QP's
+head state holds one request and the rx port buffer one event. When an event
+cannot be stored, rx_ready stays low until there is room, so no accepted event
+is lost. The entries of a disabled QP stay in the queue, so a disabled QP with
+queued requests can fill it and hold rx for every QP.
 
 SCSI Responses and task retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,11 +666,12 @@ A SCSI Response produces no transmit packet.
 
 An accepted Response makes the task's key invalid at once, so every READ of
 nonzero length for the task that is accepted on rx after the Response is
-rejected. It also places a retire marker in its QP's list, behind every READ
-of the task that was accepted earlier. The task is freed once the marker has
-had its turn and every PDU of the task has been taken for transmit. Only then
-can its task index be given to a new command. A marker on a disabled QP waits
-until the QP is enabled again.
+rejected. It also places a retire marker in its QP's list, behind every READ of
+the task that was accepted earlier. The task is freed once the marker has had
+its turn and every PDU of the task has been taken for transmit. Only then can
+its task index be given to a new command. A retired task is free at the latest
+when its last PDU and a packet that its QP sends after the retire marker have
+both left on tx. A marker on a disabled QP waits until the QP is enabled again.
 
 
 Host reads
@@ -780,7 +784,8 @@ has both start and end set.
      - 1
 
 The valid byte count of a packet's last beat is its length minus 32 times the
-number of earlier beats. Bytes beyond the valid count are undefined.
+number of earlier beats. Bytes beyond the valid count are undefined, except in
+a NAK, whose tx_data is all zero.
 
 The block sends packets in a single transmit order. It takes its next packet
 alternately from the PDUs and from the READ response packets and NAKs, and when
@@ -935,6 +940,13 @@ and apb_pready. When a descriptor and an rx event are both dropped for their
 QP in one cycle, QP_DROPPED rises by two. When a clear and an increment meet
 in one core cycle, the clear wins and the increment is lost.
 
+An event is counted within 6 core_clk cycles after the transfer of its last
+beat. If the event had to wait in its port's buffer, the bound counts from the
+cycle in which it leaves the buffer. A descriptor waits there while the intake
+still holds the accepted descriptor before it, for lack of a free task for
+example, and an rx event waits while the inbound READ queue has no room for
+it.
+
 
 Resets at the ports
 -------------------
@@ -1007,10 +1019,11 @@ returns its credits only once it has sampled rx_ready high. The block's credit
 count and rx_ready leave reset on the same synchronized reset.
 
 An APB access whose setup phase is sampled while core_rst_n is low ends with
-apb_pslverr = 1 and has no effect. For an access in progress when core_rst_n
-is asserted, the assertion reaches the APB side through a two-flop
-synchronizer, and the apb_clk edge on which the access ends fixes its outcome.
-Counting the first rising apb_clk edge after the assertion as edge 1:
+apb_pslverr = 1 and has no effect, unless it follows an APB reset as `APB
+reset`_ describes. For an access in progress when core_rst_n is asserted, the
+assertion reaches the APB side through a two-flop synchronizer, and the apb_clk
+edge on which the access ends fixes its outcome. Counting the first rising
+apb_clk edge after the assertion as edge 1:
 
 - An access that ends on edge 1, 2 or 3 completes normally: the core side had
   performed it before the reset. It has apb_pslverr = 1 only for an unmapped
@@ -1048,6 +1061,13 @@ progress at the reset either takes full effect or none.
 An access that starts in the first apb_clk cycle after apb_rst_n rises is
 performed normally. The slave holds it with wait states until it has left
 reset and the core side's handshake is idle.
+
+If core_rst_n is still low then, an access whose setup phase is sampled in the
+core reset can end either way. When core_rst_n rises at most two apb_clk
+periods after apb_rst_n, the slave holds the access with wait states and
+performs it normally after the core reset. When core_rst_n rises three or more
+periods after apb_rst_n, the access ends with apb_pslverr = 1 and has no
+effect.
 
 
 Contention and ordering
@@ -1124,7 +1144,8 @@ resource, or states that the order is free.
      - The next access is performed normally. The handshake is level based,
        so the number of earlier accesses makes no difference.
    * - APB access during core reset
-     - apb_pslverr = 1, no effect.
+     - apb_pslverr = 1, no effect. An access set up right after an APB reset
+       can instead be performed, as `APB reset`_ describes.
    * - Counter increment and write clear in one core cycle
      - The clear wins and the increment is lost. After a clearing access, a
        counter holds some of the events since the access started and every

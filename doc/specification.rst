@@ -443,7 +443,14 @@ spans 17 beats.
      - 1 cycle against the limit of 10
    * - transmit rate
      - 256 bits at 900 MHz is 230.4 Gb/s, PDU header beats included
-     - the workload run must reach 225 Gb/s
+     - the workload run must reach 225 Gb/s, counted as 256 bits for every
+       tx beat, header beats included, over the 12,000 core_clk cycles that
+       it measures. Its traffic is commands on 24 QPs with EDTLs of 32 to
+       64 KB, first bursts of 8 or 16 KB and Data-Out PDUs of up to 8 KB,
+       and READs of 16 KB for the rest of each buffer at an MTU of 4,096.
+       The host answers in 24 to 32 cycles and the transport engine returns
+       a credit in every cycle. The backpressure run holds the same target
+       at an MTU of 256 with 32 cycles of host latency.
    * - credit count, 10 bits
      - at most 1,023 beats of credit outstanding
      - none needed, the transport engine never exceeds it
@@ -512,12 +519,21 @@ macros get a 10% derate and every figure that rests on them is an estimate.
 Each domain has its own reset, core_rst_n and apb_rst_n, active low. Assertion
 is asynchronous, and the release passes through a two-stage reset synchronizer
 (iwe_reset_sync) in the domain's clock. Every other flop takes the synchronized
-reset synchronously, because the kit's scan flop has no asynchronous reset. In
-test_mode the synchronizers are bypassed so that the ports drive the resets.
-The five handshake outputs of the core domain and apb_pready are ANDed with the
+reset synchronously, because the kit's scan flop has no asynchronous reset, or
+has no reset. The two-flop synchronizers of the APB handshake and of the core
+reset in the APB domain (iwe_sync) have no reset. In test_mode the reset
+synchronizers are bypassed so that the ports drive the resets. The five
+handshake outputs of the core domain and apb_pready are ANDed with the
 asynchronously asserted synchronized reset, so that no transfer completes at
 the first edge after assertion. The path from each reset port to these outputs
 has a set_max_delay.
+
+A synchronized reset falls between two clock edges, and no timing check orders
+its arrival at different flops. It therefore reaches only the flops that it
+resets, the handshake outputs and, for the core reset in the APB domain, the
+first stage of the bridge's synchronizer. A flop that a reset does not reset
+never sees that reset's assertion before a synchronizer has sampled it, so all
+flops act on one value of it.
 
 core_rst_n alone resets every core-domain state including the registers. It is
 the port's core reset, so the host interface's command sender and return path
@@ -533,10 +549,16 @@ samples them without synchronizers once its synchronized request is high.
 After its own reset each side waits until the other side's synchronized
 handshake signal is low before it starts, so a reset of either side can never
 turn a stale level into a new request. The core reset reaches the bridge
-through a third reset synchronizer in apb_clk. While it is low, the bridge ends
-every access at once with PSLVERR and drops its request. After a core reset the
-core side ignores the request until its synchronizer has refilled and shown the
-request low, so an access from before the reset is never performed.
+through a third reset synchronizer in apb_clk, whose output the bridge samples
+with a two-flop synchronizer of its own. The bridge takes the assertion from
+the second flop and the release, which rises on an apb_clk edge, from the
+first. While the core is seen in reset, the bridge ends every access with
+PSLVERR without waiting for the core side, and drops its request. An access
+that is set up in a core reset right after an APB reset can instead wait for
+the core reset to end, as the interface specification, section APB reset,
+describes. After a core reset the core side ignores the request until its
+synchronizer has refilled and shown the request low, so an access from before
+the reset is never performed.
 
 Both resets have a minimum length of 8 apb_clk periods (80 ns). A core reset
 must last until the handshake is idle in both directions, so that the first
@@ -549,8 +571,8 @@ each clock.
 
    * - step
      - time
-   * - bridge reaches its first apb_clk edge with the core reset low
-     - 1 apb_clk period
+   * - the core reset passes the bridge's two-flop synchronizer
+     - 2 apb_clk periods
    * - bridge ends the access with PSLVERR and drops its request
      - 1 apb_clk period
    * - request low crosses the core side's two-stage synchronizer
@@ -558,10 +580,10 @@ each clock.
    * - acknowledge low crosses the bridge's two-stage synchronizer
      - 3 apb_clk periods
    * - total
-     - about 5.3 apb_clk periods
+     - about 6.3 apb_clk periods
 
-The 8 periods (72 core_clk periods) leave more than two apb_clk periods of
-margin over this sum.
+The 8 periods (72 core_clk periods) leave more than one and a half apb_clk
+periods of margin over this sum.
 
 An APB reset must last until the core side has finished or dropped the access
 it had been handed and lowered its acknowledge, so that the bridge finds the
@@ -607,11 +629,13 @@ macros/, with this outline: a die of 291.6 um by 146.88 um
 change needs a reason from a report, a review, a failing test or a standard
 that the block must follow.
 
-Four changes have been made since the freeze. The first three are for the
+Five changes have been made since the freeze. The first three are for the
 segment walker's select stage (segment bank read data to walk_segment_left),
 which had had no setup margin since run r04. The fourth serves a READ of
 length 0, and the layout takes it as a functional ECO on release 1.2's routed
-database. The pipeline's stages and its latency are unchanged by each.
+database. The fifth mends the APB bridge's handling of the core reset, and the
+layout takes it as a functional ECO on release 1.3's routed database. The
+pipeline's stages and its latency are unchanged by each.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -643,6 +667,16 @@ database. The pipeline's stages and its latency are unchanged by each.
        counted in READ_REJECTED, and the framer sends a READ response with
        no staging beats in its one-beat NAK phase, as
        `READ service pipeline`_ and `Staging, credits and sizing`_ describe
+   * - 2b201f9
+     - a core reset asserted within two apb_clk cycles of a core reset
+       release could leave the APB bridge with its request high and no access
+       pending, so that every later access waited without end, because the
+       asynchronously asserted reset reached several bridge flops that it does
+       not reset between two edges
+     - the bridge takes the core reset only from its own two-flop
+       synchronizer, and the handshake synchronizers have no reset, so that no
+       reset assertion reaches a flop that the reset does not reset, as
+       `Clocks, modes and resets`_ describes
 
 .. list-table:: Macro sizes
    :header-rows: 1

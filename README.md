@@ -46,7 +46,7 @@ the macros' typical-only timing views are estimates at SS and FF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) | at least 225 Gb/s | 230.4 Gb/s | r28 | 893a4e6 |
+| sustained transmit rate (bench_tx_gbps) on the workload traffic (specification, Staging, credits and sizing) | at least 225 Gb/s | 230.4 Gb/s | r28 | 893a4e6 |
 | READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r28 | 893a4e6 |
 | bench runs on the RTL | all pass | 12 runs of 12, with the five zero-length READ tests; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r28 | 893a4e6 |
 | bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r28 | 893a4e6 |
