@@ -62,7 +62,8 @@ ci:
 	done; \
 	exit $$status
 
-ci-sources: function transcript forwarding-proof forwarding-proof-bad core-reset-sync-proof core-reset-sync-proof-bad
+ci-sources: function transcript forwarding-proof forwarding-proof-bad reset-split-proof reset-split-proof-bad \
+	reset-domains reset-domains-bad
 
 ci-flow: global-place
 	$(MAKE) -j 3 check-floorplan check-floorplan-bad early checked_database=$(flow_results)/3_3_place_gp.odb \

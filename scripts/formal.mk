@@ -1,6 +1,6 @@
 FORMAL_BUILD ?= build/formal
 
-.PHONY: forwarding-proof forwarding-proof-bad core-reset-sync-proof core-reset-sync-proof-bad
+.PHONY: forwarding-proof forwarding-proof-bad
 
 # The key check alone, with free inputs and free RAM data, and a claim added before its endmodule.
 define forwarding_sources
@@ -26,40 +26,39 @@ forwarding-proof-bad:
 	grep -q "DONE (FAIL" $(FORMAL_BUILD)/stage5/forwarding/logfile.txt
 	@echo "forwarding-proof failed the false claim as expected"
 
-# The APB bridge against a copy whose core reset synchronizer takes the change given as the second
-# argument. The checks after each sed stop the rule when an RTL line it edits has changed, so that
-# the copy can never be the original under a new name.
-define core_reset_sync_sources
+.PHONY: reset-split-proof reset-split-proof-bad
+
+# The APB bridge, the register block and the three reset synchronizers as wired in the block top,
+# with the bridge, its synchronizer and the register block taken from the folder given as the
+# second argument.
+define reset_split_sources
 	rm -rf $(FORMAL_BUILD)/$(1) && mkdir -p $(FORMAL_BUILD)/$(1)
-	cp rtl/iwe_sync.sv rtl/iwe_apb_bridge.sv tests/formal/core_reset_sync/miter.sv \
-		tests/formal/core_reset_sync/core_reset_sync.sby $(FORMAL_BUILD)/$(1)
-	sed "s/^module iwe_apb_bridge /module iwe_apb_bridge_mutant /; s/^  iwe_sync u_core_reset_sync /  iwe_sync_mutant u_core_reset_sync /" \
-		rtl/iwe_apb_bridge.sv > $(FORMAL_BUILD)/$(1)/iwe_apb_bridge_mutant.sv
-	grep -q "^module iwe_apb_bridge_mutant" $(FORMAL_BUILD)/$(1)/iwe_apb_bridge_mutant.sv
-	grep -q "^  iwe_sync_mutant u_core_reset_sync" $(FORMAL_BUILD)/$(1)/iwe_apb_bridge_mutant.sv
-	sed "s/^module iwe_sync /module iwe_sync_mutant /; $(2)" rtl/iwe_sync.sv > $(FORMAL_BUILD)/$(1)/iwe_sync_mutant.sv
-	grep -q "^module iwe_sync_mutant" $(FORMAL_BUILD)/$(1)/iwe_sync_mutant.sv
-	! cmp -s <(sed 1d rtl/iwe_sync.sv) <(sed 1d $(FORMAL_BUILD)/$(1)/iwe_sync_mutant.sv)
+	cp rtl/iwe_pkg.sv rtl/iwe_reset_sync.sv $(2)/iwe_sync.sv $(2)/iwe_apb_bridge.sv $(2)/iwe_regs.sv \
+		tests/formal/reset_split/model.sv tests/formal/reset_split/harness.sv \
+		tests/formal/reset_split/metastable.py tests/formal/reset_split/reset_split.sby $(FORMAL_BUILD)/$(1)
 endef
 
-core-reset-sync-proof:
-	$(call core_reset_sync_sources,core_reset_sync,/data_out <= '0;/d)
-	cd $(FORMAL_BUILD)/core_reset_sync && sby -f core_reset_sync.sby > sby.log 2>&1
-	grep -q "successful proof by k-induction" $(FORMAL_BUILD)/core_reset_sync/core_reset_sync/logfile.txt
-	@echo "core-reset-sync-proof: a core reset synchronizer that keeps data_out through reset changes no bridge output that the interface defines"
+reset_split_claims = access_ends core_reset_ends_access refused_in_core_reset write_takes_effect
 
-# The bad case drops the first stage of the core reset synchronizer, so that a falling core_reset_n
-# ends an access one cycle earlier. A bounded run must find a trace that breaks a claim on the
-# bridge outputs. It keeps going past the first failed assertion, because the synchronizer
-# invariant fails one cycle before any output does.
-core-reset-sync-proof-bad:
-	$(call core_reset_sync_sources,core_reset_sync_bad,s/data_out <= first_stage;/data_out <= data_in;/)
-	sed -i 's/^mode prove/mode bmc/; s/^depth 8/depth 14/; s/^smtbmc /smtbmc --keep-going /' \
-		$(FORMAL_BUILD)/core_reset_sync_bad/core_reset_sync.sby
-	test $$(grep -c "^mode bmc\|^depth 14\|^smtbmc --keep-going" $(FORMAL_BUILD)/core_reset_sync_bad/core_reset_sync.sby) = 3
-	if (cd $(FORMAL_BUILD)/core_reset_sync_bad && sby -f core_reset_sync.sby > sby.log 2>&1); then \
-		echo "core-reset-sync-proof missed the one-stage synchronizer"; exit 1; fi
-	grep -q "DONE (FAIL" $(FORMAL_BUILD)/core_reset_sync_bad/core_reset_sync/logfile.txt
-	grep -q "failed assertion core_reset_sync_miter\.\(pready\|pslverr\|prdata\|request\|request_write\|request_address\|request_data\)_same " \
-		$(FORMAL_BUILD)/core_reset_sync_bad/core_reset_sync/logfile.txt
-	@echo "core-reset-sync-proof caught the one-stage synchronizer at a bridge output as expected"
+# Every flop may take the old or the new value of an input that changed in the step before its
+# edge. The claims are split over three tasks that run side by side, each a full proof by PDR.
+# The tasks share one status record, which must name every claim, so that a claim lost from its
+# task cannot pass unseen.
+reset-split-proof:
+	$(call reset_split_sources,reset_split,rtl)
+	cd $(FORMAL_BUILD)/reset_split && sby -j 3 -f reset_split.sby access refusal write > sby.log 2>&1
+	cd $(FORMAL_BUILD)/reset_split && sby --status reset_split_access | sort > status.txt
+	diff <(printf 'reset_split.%s PASS\n' $(reset_split_claims) | sort) $(FORMAL_BUILD)/reset_split/status.txt
+	@echo "reset-split-proof: every APB access ends within 11 apb_clk edges, and the core reset claims hold"
+
+# The same model on release 1.3's bridge, synchronizer and register block. A bounded run of the
+# liveness claim alone, to 360 global steps (25 to 30 apb_clk periods), must find an access that
+# never ends. Release 1.3 breaks other claims too, so a run of all of them could stop at another
+# claim first.
+reset-split-proof-bad:
+	$(call reset_split_sources,reset_split_bad,tests/cases/release_1_3_bridge)
+	if (cd $(FORMAL_BUILD)/reset_split_bad && sby -f reset_split.sby hang > sby.log 2>&1); then \
+		echo "reset-split-proof passed release 1.3's bridge"; exit 1; fi
+	grep -q "DONE (FAIL" $(FORMAL_BUILD)/reset_split_bad/reset_split_hang/logfile.txt
+	grep -q "failed assertion reset_split\.access_ends " $(FORMAL_BUILD)/reset_split_bad/reset_split_hang/logfile.txt
+	@echo "reset-split-proof found an APB access that never ends on release 1.3's bridge as expected"
