@@ -1063,11 +1063,13 @@ performed normally. The slave holds it with wait states until it has left
 reset and the core side's handshake is idle.
 
 If core_rst_n is still low then, an access whose setup phase is sampled in the
-core reset can end either way. When core_rst_n rises at most two apb_clk
-periods after apb_rst_n, the slave holds the access with wait states and
-performs it normally after the core reset. When core_rst_n rises three or more
+core reset can end either way. When core_rst_n rises at most one apb_clk
+period after apb_rst_n, the slave holds the access with wait states and
+performs it normally after the core reset. When core_rst_n rises four or more
 periods after apb_rst_n, the access ends with apb_pslverr = 1 and has no
-effect.
+effect. In between, the outcome depends on where the two releases fall against
+the apb_clk edges, because in silicon each can reach the APB side one edge
+late.
 
 
 Contention and ordering
