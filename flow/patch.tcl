@@ -81,7 +81,7 @@ proc patch_rewire {kind name pin net} {
     set old [$term getNet]
     $term disconnect
     $term connect $net
-    lappend dropped $old
+    lappend dropped [$old getName]
 }
 
 source $folder/edits.tcl
@@ -100,10 +100,13 @@ proc loads {net} {
 }
 
 set removed {}
+# The queue holds net names, since several rewired pins can leave one net, and a net that was
+# destroyed here must not be read again.
 set queue $dropped
 while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[loads $net] > 0} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [loads $net] > 0} {
         continue
     }
     set drivers {}
@@ -129,7 +132,7 @@ while {[llength $queue] > 0} {
         foreach iterm [$inst getITerms] {
             set other [$iterm getNet]
             if {$other ne "NULL" && [$iterm getIoType] ne "OUTPUT" && [$other getSigType] ni {POWER GROUND}} {
-                lappend queue $other
+                lappend queue [$other getName]
             }
         }
         lappend removed "[$inst getName] [[$inst getMaster] getName]"

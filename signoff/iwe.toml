@@ -6,13 +6,33 @@ synth = "build/iwe/1_2_yosys.v"
 odb = "build/iwe/6_final.odb"
 gds = "build/iwe/6_final.gds"
 
-# Release 1.3 is a functional ECO on release 1.2's final database, which make base rebuilds from
-# release 1.2's commit.
+# Release 1.4 is a functional ECO on release 1.3's final database, which make base rebuilds from
+# release 1.3's commit.
 [frozen]
 start = "build/base/iwe/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_154125_", "_154126_"]
-reason = "the two gates of the framer's old next-phase logic for phase[2] that the patch left without loads and removed"
+except = [
+    "_116242_", "_116243_", "_116244_", "_116246_", "_116247_", "_116248_", "_116251_", "_116257_",
+    "_116259_", "_116261_", "_116262_", "_116264_", "_116266_", "_116267_", "_116271_", "_116272_",
+    "_116274_", "_116275_", "_116276_", "_116277_", "_116278_", "_116279_", "_116280_", "_116283_",
+    "_116287_", "_116290_", "_116291_", "_116294_", "_116296_", "_116297_", "_116300_", "_116301_",
+    "_116303_", "_116304_", "_116305_", "_116306_", "_116309_", "_116312_", "_116313_", "_116315_",
+    "_116316_", "_116317_", "_116318_", "_116319_", "_116321_", "_116323_", "_116326_", "_116327_",
+    "_116329_", "_116330_", "_116332_", "_116333_", "_116337_", "_116338_", "_116341_", "_116342_",
+    "_116349_", "_116350_", "_116351_", "_116352_", "_116353_", "_116354_", "_116355_", "_116356_",
+    "_116358_", "_116359_", "_116362_", "_116363_", "_116365_", "_116366_", "_116369_", "_116370_",
+    "_116373_", "_116374_", "_116375_", "_116376_", "_116377_", "_116378_", "_129842_", "_129846_",
+    "_129847_", "_129859_", "_129860_", "_129861_", "_129862_", "_130057_", "_131573_", "_131574_",
+    "_142364_", "_142368_", "_142369_", "_151833_", "place12053", "place12517", "place12518",
+    "place12519", "place12520", "place13879", "place13907", "place13908", "place13909",
+    "place13910", "place13911", "place13912", "place13913", "place13914", "place13915",
+    "place13916", "place13917", "place13918", "place14945", "place14946", "place14947",
+    "place14948", "place14949", "place14950", "place14951", "place14952", "place14953",
+    "place14954", "place14955", "place14956", "place14957", "place14958", "place14959",
+    "place14960", "place14961", "place14962", "place14963", "place16132", "place16133",
+    "place16134", "place16135", "place16136", "place16137", "place16138", "place16139"
+]
+reason = "the 137 cells of the old logic of the 60 register inputs that the patch rebuilt, left without loads and removed, as make patch lists them in build/iwe/patch/removed.txt"
 
 [[mode]]
 name = "func"
