@@ -148,8 +148,10 @@ close $out
 puts "patch: [llength $new_cells] cells added, [llength $removed] removed"
 
 # first places
-# Each new cell starts at the mean place of the cells that it connects to, new cells that have one
-# included, and legalization then moves it to the nearest free sites.
+# Each new cell starts at the mean place of the drivers of its inputs and the loads of its outputs,
+# new cells that have a place included, and legalization then moves it to the nearest free sites.
+# The other loads of an input's net are left out, because a new cell on a widely read register
+# output was otherwise drawn to that register's far loads, 110 um from its own load in r31.
 for {set round 0} {$round < 4} {incr round} {
     foreach inst $new_cells {
         set x 0
@@ -160,9 +162,11 @@ for {set round 0} {$round < 4} {incr round} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
                 continue
             }
+            set output [expr {[$iterm getIoType] eq "OUTPUT"}]
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
+                if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"
+                        && ([$other getIoType] eq "OUTPUT") != $output} {
                     lassign [$neighbour getLocation] neighbour_x neighbour_y
                     incr x $neighbour_x
                     incr y $neighbour_y
@@ -170,10 +174,12 @@ for {set round 0} {$round < 4} {incr round} {
                 }
             }
             foreach term [$net getBTerms] {
-                set box [$term getBBox]
-                incr x [$box xMin]
-                incr y [$box yMin]
-                incr count
+                if {([$term getIoType] eq "INPUT") != $output} {
+                    set box [$term getBBox]
+                    incr x [$box xMin]
+                    incr y [$box yMin]
+                    incr count
+                }
             }
         }
         if {$count > 0} {
