@@ -17,12 +17,12 @@ $(flow_stamps)/eco.sha256: $(flow_platform)/trim.sha256 flow-force
 eco_hold_margin = 3
 eco_macro_hold_margin = 5
 
-# On a patched database only the patch's cells may be resized, and with patch=0 every cell may.
-eco_new_cells = $(if $(filter 1,$(patch)),$(patch_prefix)*)
+# On a patched database the registers keep their cells, and with patch=0 they may be resized.
+eco_frozen = $(if $(filter 1,$(patch)),1,0)
 
 $(flow_results)/5_route.odb $(flow_results)/5_route.sdc &: $(flow_results)/5_3_fillcell.odb $(flow_stamps)/eco.sha256
 	$(flow_orfs) ECO_DATABASE=5_3_fillcell.odb RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(flow_orfs) DONT_USE_CELLS='$(flow_dont_use)' HOLD_SLACK_MARGIN=$(eco_hold_margin) CAP_MARGIN=0 SLEW_MARGIN=0 \
-		ECO_MACRO_HOLD_MARGIN=$(eco_macro_hold_margin) ECO_NEW_CELLS='$(eco_new_cells)' RUN_SCRIPT=flow/eco.tcl \
+		ECO_MACRO_HOLD_MARGIN=$(eco_macro_hold_margin) ECO_FROZEN=$(eco_frozen) RUN_SCRIPT=flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco run
 	$(flow_orfs) ECO_DATABASE=5_route.odb RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_check run

@@ -70,26 +70,17 @@ report_worst_slack -min
 # margins are 0 (flow/eco.mk).
 set_max_fanout 100000 [current_design]
 
-# start cells kept
-# On a patched database every cell that the base placed keeps its master and place, which sign-off's
-# [frozen] table checks, so repair buffers around those cells and resizes only the patch's own. In
-# r31's first pass repair resized three u_regs.response_data registers, and legalization moved them.
-set kept {}
-if {$::env(ECO_NEW_CELLS) ne ""} {
-    foreach inst [$block getInsts] {
-        if {![string match $::env(ECO_NEW_CELLS) [$inst getName]]} {
-            $inst setDoNotTouch 1
-            lappend kept $inst
-        }
-    }
-    puts "eco: [llength $kept] start cells kept"
+# registers kept
+# On a patched database every cell that the base placed keeps its place, which sign-off's [frozen]
+# table checks. A larger register does not fit in its old sites, so registers are not resized here
+# and repair buffers their nets instead. In r31's second pass repair resized three
+# u_regs.response_data registers, and legalization moved them.
+if {$::env(ECO_FROZEN) == 1} {
+    set_dont_use [get_lib_cells {*/DFF* */SDF* */ASYNC_DFF*}]
 }
 
 repair_design_helper
 repair_timing_helper
-foreach inst $kept {
-    $inst setDoNotTouch 0
-}
 report_worst_slack -max
 report_worst_slack -min
 
