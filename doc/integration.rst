@@ -495,6 +495,23 @@ apb_rst_n) through the reset synchronizers' asynchronous clear. The models do
 not carry that path.
 
 
+Changing to release 1.4
+-----------------------
+
+Release 1.4 mends the APB bridge's handling of the core reset. A core reset
+asserted within two apb_clk cycles of a core reset release can no longer
+leave the register port without an answer, and the interface
+specification's Resets at the ports gives the outcome of every access near a
+reset. No port, register or timing rule of the interface changes. The layout
+is release 1.3's with a functional ECO. The outline, the pin shapes and their
+order, the placement of every cell that release 1.3 placed and the clock tree
+are unchanged, apart from the 137 cells that the patch removed, which the
+sign-off command's comparison with release 1.3's final database shows. The
+routing obstructions in the LEF, the netlist, the parasitics, the timing
+models and the SDC's reference pins change, so a top built with release 1.3
+must take every view of release 1.4 together.
+
+
 Changing to release 1.3
 -----------------------
 
@@ -525,56 +542,56 @@ views check holds them to the routed tree.
      - value
      - run
    * - core_clk insertion delay at SS
-     - 271.3 to 345.6 ps
-     - r30_fresh_clone
+     - 271.2 to 345.3 ps
+     - r31_release
    * - core_clk insertion delay at FF
-     - 174.8 to 228.1 ps
-     - r30_fresh_clone
+     - 174.6 to 227.9 ps
+     - r31_release
    * - core_clk insertion delay at TT
-     - 210.7 to 270.5 ps
-     - r30_fresh_clone
+     - 210.4 to 270.2 ps
+     - r31_release
    * - apb_clk insertion delay at SS
-     - 96.6 to 187.8 ps
-     - r30_fresh_clone
+     - 97.4 to 167.5 ps
+     - r31_release
    * - apb_clk insertion delay at FF
-     - 62.4 to 133.8 ps
-     - r30_fresh_clone
+     - 62.9 to 116.5 ps
+     - r31_release
    * - apb_clk insertion delay at TT
-     - 75.0 to 154.3 ps
-     - r30_fresh_clone
+     - 75.7 to 135.7 ps
+     - r31_release
    * - core_clk port registers from their mean arrival, SS / TT / FF
-     - 31.0 / 25.7 / 23.0 ps
-     - r28_release
+     - 31.6 / 26.3 / 23.5 ps
+     - r31_release
    * - mean core_clk arrival at the registers, SS / TT / FF
-     - 331.8 / 250.8 / 205.6 ps
-     - r30_fresh_clone
+     - 331.7 / 250.8 / 205.6 ps
+     - r31_release
    * - power at TT on the workload
      - 105.9 mW
-     - r28_release
+     - r31_release
    * - of which the macros, as analysed
      - 81.8 mW
-     - r28_release
+     - r31_release
    * - of which the logic and clock tree
      - 24.1 mW
-     - r28_release
+     - r31_release
    * - worst static drop on VDD
-     - 2.64% (18.5 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
-     - r28_release
+     - 2.65% (18.5 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
+     - r31_release
    * - worst static drop on VSS
      - 2.25% (15.8 mV) over u_pdu_builder.u_staging_2 at (225.8, 53.4) um
-     - r28_release
+     - r31_release
    * - M6 and M7 tracks under the straps
      - 18.7% / 21.9%
-     - r28_release
+     - r31_release
    * - cell area in the models, standard cells and macros
      - 22,487 um\ :sup:`2`
-     - r28_release
+     - r31_release
    * - placed instances, the 13 macros included
-     - 92,953
-     - r28_release
+     - 92,946
+     - r31_release
    * - flops in each of scan chains 0 to 14
      - 964 or 965
-     - r28_release
+     - r31_release
    * - flops in scan chain 15
      - 75
-     - r28_release
+     - r31_release

@@ -919,9 +919,8 @@ instances, measured by the project's own script.
 Layout as built
 ---------------
 
-Run r28 built the layout of release 1.3 from the sources of commit 893a4e6,
-as release 1.2's layout with a functional ECO, and run r30 built it again
-from commit a022521 with the same sign-off figures.
+Run r31 built the layout of release 1.4 from the sources of commit 34d07ef,
+as release 1.3's layout with a functional ECO.
 Its main figures against the targets of the sections above are these. The
 margin is the target less the figure, so a negative margin is a miss.
 
@@ -931,7 +930,7 @@ margin is the target less the figure, so a negative margin is a miss.
 
    * - figure
      - target
-     - r28
+     - r31
      - margin
    * - utilization of the core
      - 52% at the floorplan
@@ -939,32 +938,32 @@ margin is the target less the figure, so a negative margin is a miss.
      - a record
    * - static drop, VDD / VSS, at TT
      - 3%
-     - 2.64% / 2.25%
-     - 0.36 / 0.75 points
+     - 2.65% / 2.25%
+     - 0.35 / 0.75 points
    * - M6 / M7 tracks under the straps
      - 20% / 25%
      - 18.7% / 21.9%
      - 1.3 / 3.1 points
    * - core_clk insertion at SS, earliest to latest pin
      - none
-     - 271.3 to 345.6 ps, from r30
+     - 271.2 to 345.3 ps
      - none
    * - core_clk port registers from their mean arrival, SS
      - 30 ps
-     - 31.0 ps
-     - -1.0 ps
+     - 31.6 ps
+     - -1.6 ps
    * - clock pin slew at TT
      - 60 ps
-     - 49.3 ps
-     - 10.7 ps
+     - 49.4 ps
+     - 10.6 ps
    * - setup WNS at SS
      - 0
-     - +9.6 ps
-     - 9.6 ps
+     - +9.7 ps
+     - 9.7 ps
    * - hold WNS at FF
      - 0
-     - +3.9 ps
-     - 3.9 ps
+     - +4.4 ps
+     - 4.4 ps
    * - flops in scan chains 0 to 14, spread
      - 5%
      - 964 or 965, 0.1%
@@ -974,7 +973,7 @@ margin is the target less the figure, so a negative margin is a miss.
      - 0.5%
      - 31.5 points
 
-The core_clk port registers miss the plan's 30 ps by 1.0 ps. Sign-off holds
+The core_clk port registers miss the plan's 30 ps by 1.6 ps. Sign-off holds
 them to 55.6 ps, which they meet.
 
 

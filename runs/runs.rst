@@ -322,6 +322,16 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 92,953
      - 22,695
+   * - r31_release
+     - 32
+     - functional ECO of the APB bridge's core reset mend on release 1.3's database, in four passes; SIGNOFF PASS
+     - +9.7
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 92,946
+     - 22,696
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and

@@ -10,71 +10,68 @@ one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros,
 on a die of 291.6 um by 146.88 um.
 
-![Routed iwe, release 1.3 from run r28, drawn the same from r30 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r28_release/routed_small.png)
+![Routed iwe, release 1.4 from run r31 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r31_release/routed_small.png)
 
-Release 1.3 is commit fc14490, the commit that brought run r30 to the
-release table below.
-Its design sources equal those of commit a022521, which r30 built with one
-`make signoff` in a fresh clone with an empty build folder, to SIGNOFF PASS,
-and `signoff run signoff/iwe.toml --release` on its results passed too.
-Release 1.3 was first named at commit e83dc3a after run r28, which made the
-same patch and the same sign-off figures from commit 893a4e6 but was
-interrupted and brought forward while it ran (runs/r28_release.rst).
-Release 1.3 answers a
-READ of length 0 with one empty READ response (InfiniBand Architecture
-Specification, Volume 1, compliance statement C9-88), and its layout is
-release 1.2's, changed by a functional ECO. Release 1.2 (commit f9c2faa, run
-r24) and release 1.1 (commit 92ac380, run r16) stay buildable from their
-commits.
+Release 1.4 is the commit that brought run r31 to the release table below.
+Its design sources equal those of commit 34d07ef, which r31 built, but for
+one comment in flow/patch.tcl, which now names the cause that it describes
+correctly. r31 reached SIGNOFF PASS. Release 1.4 mends the APB bridge's
+handling of the core reset, and its layout is release 1.3's, changed by a
+functional ECO. Release 1.3 (commit fc14490, run r30), release 1.2 (commit
+f9c2faa, run r24) and release 1.1 (commit 92ac380, run r16) stay buildable
+from their commits. Release 1.3 answers a READ of length 0 with one empty
+READ response (InfiniBand Architecture Specification, Volume 1, compliance
+statement C9-88), and release 1.4 keeps that.
 
 The RTL was frozen at commit 0a33467 with a die of 291.6 um by 146.88 um
 (42,830 um²). A later RTL change needs a reason from a report, a review, a
-failing test or a standard that the block must follow. Four have been made,
+failing test or a standard that the block must follow. Five have been made,
 and the specification lists them with their reasons. Three are for the setup
 of the segment walker's select stage: end offsets in the segment banks
 (commit 84c2f41), the later segments' lengths from registers (commit
 993a348), and the compares and differences as trees of kept carry steps
-(commit ac48a23). The fourth serves a READ of length 0 (commit cb44554).
+(commit ac48a23). The fourth serves a READ of length 0 (commit cb44554). The
+fifth mends the APB bridge's handling of the core reset (commit 2b201f9), and
+release 1.4 takes it (see Release 1.4).
 
 ## Targets and results
 
-Every figure comes from run r28, `make signoff` in a fresh clone that ended
-on commit 893a4e6, unless the table names another run. The release run r30
-gave every sign-off line and own check line of r28 again, from commit
-a022521 (runs/r30_fresh_clone.rst). Figures that rest on
+Every figure comes from run r31 on commit 34d07ef, the run of release 1.4
+(runs/r31_release.rst), unless the table names another run. Figures that rest on
 the macros' typical-only timing views are estimates at SS and FF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) on the workload traffic (specification, Staging, credits and sizing) | at least 225 Gb/s | 230.4 Gb/s | r28 | 893a4e6 |
-| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r28 | 893a4e6 |
-| bench runs on the RTL | all pass | 12 runs of 12, with the five zero-length READ tests; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r28 | 893a4e6 |
-| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r28 | 893a4e6 |
-| coverage of lines and branches | 90% | 99.8%, 99.5% | r28 | 893a4e6 |
-| mutants caught (general, control) | 85%, 70% | 93.3% (28 of 30), 100% | r28 | 893a4e6 |
+| sustained transmit rate (bench_tx_gbps) on the workload traffic (specification, Staging, credits and sizing) | at least 225 Gb/s | 230.4 Gb/s | r31 | 34d07ef |
+| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r31 | 34d07ef |
+| bench runs on the RTL | all pass | 12 runs of 12, with the five zero-length READ tests and reset_after_release; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r31 | 34d07ef |
+| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r31 | 34d07ef |
+| coverage of lines and branches | 90% | 99.8%, 99.5% | r31 | 34d07ef |
+| mutants caught (general, control) | 85%, 70% | 96.7% (29 of 30), 100% | r31 | 34d07ef |
 | stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` | 3610568 |
-| mutant 22 changes no qualified bridge output | proved | proved by k-induction, the one-stage synchronizer fails | `make core-reset-sync-proof` | ded64e6 |
-| setup WNS, func, SS / TT / FF | met | +9.6 / +202.3 / +267.7 ps | r28 | 893a4e6 |
-| hold WNS, both modes, SS / TT / FF | met | +7.6 / +9.0 / +3.9 ps | r28 | 893a4e6 |
-| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 31.0 ps, over the plan | r28 | 893a4e6 |
-| clock pin slew at TT | at most 60 ps | 49.3 ps | r28 | 893a4e6 |
-| static IR drop, VDD / VSS | at most 3% | 2.64% / 2.25% | r28 | 893a4e6 |
-| power at TT, the workload | below 108.3 mW (release 1.2) | 105.9 mW, of which 81.8 mW macros and 24.1 mW logic (clock 8.95, sequential 12.89, combinational 2.29 mW); release 1.1 108.3 mW with 26.5 mW logic | r28 | 893a4e6 |
-| hold buffers in the final database | at most 3,900 (release 1.2) | 3,788 (3,532 at the tree, 236 at global route, 20 in the ECO), by `make hold-buffers` on release 1.2; the patch and its ECO stage add none; release 1.1 8,476 | r24, r28 | a32e034, 893a4e6 |
-| placed instances, fillers excluded | at most 94,000 (release 1.2) | 92,953, release 1.2's 92,845 with 110 cells added and 2 removed; release 1.1 97,658 | r28 | 893a4e6 |
-| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r28 | 893a4e6 |
-| router markers after the ECO | none | 0 | r28 | 893a4e6 |
-| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r28 | 893a4e6 |
-| slew, capacitance and fanout | within Liberty and the SDC | met | r28 | 893a4e6 |
-| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r28 | 893a4e6 |
-| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r28 own check | 893a4e6 |
-| no shape above M7, signals on M2 to M7 | none | none | r28 own check | 893a4e6 |
-| SLVT share | at most 32% of instances | 0.5% of logic cells | r28 own check | 893a4e6 |
-| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r28 own check | 893a4e6 |
-| unknown control outputs after reset | none | none | r28 own check | 893a4e6 |
-| reset port to gated handshake output, SS | one core period with the output budget | 116.2 ps slack, worst (core_rst_n to host_rsp_ready); r24 139.2 ps, lower because the patch loads the core reset synchronizer's output inverter | r28 own check | 893a4e6 |
-| utilization of the core | 52% at the floorplan | 54.2% routed (54.6% with taps) | r28 own check | 893a4e6 |
-| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,829 synthesized; release 1.2 87,772 | r28 | 893a4e6 |
+| every APB access ends, with each bridge, register and reset synchronizer flop free to take either value of a changing input | proved | proved by PDR within 11 apb_clk edges, with three claims on the core reset; release 1.3's bridge fails | `make reset-split-proof` | 238ffc1 |
+| flops or macro inputs that an asynchronously asserting reset reaches through logic without resetting them | none | none; release 1.3's bridge and register block are named | `make reset-domains` | 2b201f9 |
+| setup WNS, func, SS / TT / FF | met | +9.7 / +201.9 / +267.6 ps | r31 | 34d07ef |
+| hold WNS, both modes, SS / TT / FF | met | +7.6 / +8.8 / +4.4 ps | r31 | 34d07ef |
+| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 31.6 ps, over the plan | r31 | 34d07ef |
+| clock pin slew at TT | at most 60 ps | 49.4 ps | r31 | 34d07ef |
+| static IR drop, VDD / VSS | at most 3% | 2.65% / 2.25% | r31 | 34d07ef |
+| power at TT, the workload | below 108.3 mW (release 1.2) | 105.9 mW, of which 81.8 mW macros and 24.1 mW logic (clock 8.95, sequential 12.89, combinational 2.29 mW); release 1.1 108.3 mW with 26.5 mW logic | r31 | 34d07ef |
+| hold buffers in the final database | at most 3,900 (release 1.2) | 3,788 (3,532 at the tree, 236 at global route, 20 in the ECO), by `make hold-buffers` on release 1.2; release 1.3's patch and ECO stage added none, and release 1.4's ECO stage adds 3; release 1.1 8,476 | r24, r31 | a32e034, 34d07ef |
+| placed instances, fillers excluded | at most 94,000 (release 1.2) | 92,946, release 1.3's 92,953 with 130 cells added and 137 removed; release 1.1 97,658 | r31 | 34d07ef |
+| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r31 | 34d07ef |
+| router markers after the ECO | none | 0 | r31 | 34d07ef |
+| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r31 | 34d07ef |
+| slew, capacitance and fanout | within Liberty and the SDC | met | r31 | 34d07ef |
+| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r31 | 34d07ef |
+| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r31 own check | 34d07ef |
+| no shape above M7, signals on M2 to M7 | none | none | r31 own check | 34d07ef |
+| SLVT share | at most 32% of instances | 0.5% of logic cells | r31 own check | 34d07ef |
+| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r31 own check | 34d07ef |
+| unknown control outputs after reset | none | none | r31 own check | 34d07ef |
+| reset port to gated handshake output, SS | one core period with the output budget | 116.2 ps slack, worst (core_rst_n to host_rsp_ready); r24 139.2 ps, lower since release 1.3's patch loads the core reset synchronizer's output inverter | r31 own check | 34d07ef |
+| utilization of the core | 52% at the floorplan | 54.2% routed (54.6% with taps) | r31 own check | 34d07ef |
+| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,719 synthesized; release 1.3 87,829 | r31 | 34d07ef |
 
 ## Releases
 
@@ -84,14 +81,18 @@ the macros' typical-only timing views are estimates at SS and FF.
 | 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 | 1.2 | f9c2faa | r24 | SIGNOFF PASS, also with `--release` | the same RTL, outline, floorplan, power grid, margins and limits as 1.1; scan chains stitched along the clock tree, synthesis buffers removed before global placement, the ECO on sign-off's port reference and BUFx6f leaf drivers took the hold buffers from 8,476 to 3,788, the placed instances from 97,658 to 92,845 and power at TT from 108.3 to 105.9 mW |
 | 1.3 | fc14490 | r30, first r28 at commit e83dc3a | SIGNOFF PASS, also with `--release` | a READ of length 0 is answered with one empty READ response and not counted in READ_REJECTED (commit cb44554); the layout is release 1.2's with a functional ECO of 110 cells added and 2 removed, 540 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.2's final database |
+| 1.4 | the commit after 34d07ef that names it | r31 | SIGNOFF PASS; `--release` not run | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
 
-Each release's design sources equal those of the commit that its run
-built. These commands compare them and print nothing.
+The design sources of releases 1.1 to 1.3 equal those of the commit that
+their run built. These commands compare them and print nothing. Release
+1.4's differ from those of commit 34d07ef, which r31 built, in one comment
+of flow/patch.tcl, which the last command shows when it is run at release 1.4's commit.
 
     git diff --stat 54aa0e4 92ac380 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a32e034 f9c2faa -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat 893a4e6 e83dc3a -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a022521 fc14490 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+    git diff --stat 34d07ef HEAD -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
 CI's side-by-side halves came after release 1.1, in commit ead1f6e, and
 change no stage of the flow.
@@ -107,9 +108,55 @@ database from commit f9c2faa alone, without views or sign-off, and took
 stage figure, the ECO stage and the final netlist, DEF and SPEF, the second
 reproduction of release 1.2. The records are runs/r15_release.rst,
 runs/r16_closing.rst, runs/r17_reproduction.rst, runs/r24_release.rst,
-runs/r28_release.rst and runs/r30_fresh_clone.rst.
+runs/r28_release.rst, runs/r30_fresh_clone.rst and runs/r31_release.rst.
 The runs that led to release 1.2 are recorded in runs/r18_scan_order.rst to
 runs/r23_leaf_drivers.rst.
+
+## Release 1.4
+
+Release 1.4 mends the APB bridge's handling of the core reset. In release
+1.3 a core reset asserted within two apb_clk cycles of a core reset release
+could leave the bridge with its request high and no access pending, and
+every later access then waited without end. The bridge now takes the core
+reset only from its own two-flop synchronizer, and the synchronizers of the
+APB handshake have no reset, so that no asynchronously asserted reset
+reaches a flop that it does not reset (specification, Clocks, modes and
+resets). Its layout is release 1.3's, changed by a functional ECO, and
+`make signoff` makes it in these steps.
+
+1. `make base` extracts commit fc14490 into build/base/source and runs its
+   own make to the final database, without views or sign-off. That make
+   builds release 1.2's database from commit f9c2faa in build/base/base and
+   patches release 1.3's RTL into it.
+2. The new RTL is synthesized with the release's synthesis script.
+3. `make patch` writes the netlist of the base's routed database and
+   flattens it and the new synthesis. flow/patch_cones.py simulates both on
+   16,384 biased patterns, finds the register inputs whose function changed,
+   and rebuilds each from logic that the base already computes and the new
+   synthesis's cells, as the old function combined with one node by one gate
+   where that is smaller. Each reuse of a base node and each such combination
+   is proved by SAT (yosys `sat`) over the registers and ports, and one that
+   is refuted is banned and the selection made again. A register whose
+   asynchronous clear the new RTL dropped keeps its cell, and its clear pin is
+   tied high from the tie cell on its set pin. flow/patch.tcl applies the
+   edits to the base's routed database, removes the cells left without loads,
+   places the new cells beside their loads with every other cell locked, and
+   reroutes the nets that it touched and those whose stored wire is cut on a
+   pin.
+4. The ECO stage, the finishing stage, the views, the sign-off command with
+   its [frozen] table against the base's final database, and the own checks
+   run as for release 1.3.
+
+| item | state |
+|---|---|
+| RTL change | commit 2b201f9, listed in the specification's RTL changes after the freeze |
+| bench on the RTL | 12 runs pass, with the test reset_after_release, which asserts a second core reset in each of the first apb_clk cycles after a release with an access in flight; mutants 29 of 30 and 20 of 20; lines 99.803%, branches 99.527% |
+| proofs | `make reset-split-proof` proves that every APB access ends with each flop free to take either value of a changing input, and finds the hang on release 1.3's bridge; `make reset-domains` finds no flop that an asynchronously asserting reset reaches without resetting it, and names release 1.3's bridge and register block |
+| reference model | the workload and zero-length transcripts match (320 and 1,155 packets) |
+| base | release 1.3's final database rebuilt from commit fc14490 in r31; its patch list equals r28's byte for byte, and its final database gives r30's setup and hold slack at sign-off (+9.637 / +3.855 ps) |
+| patch | 60 register inputs, 101 cells added, 137 removed, 508 nets rerouted, 0 router markers |
+| ECO stage | 29 cells added, 26 of them buffers on the 9 nets whose slew it repaired and 3 hold buffers, none resized or moved; register cells are left out of its choices on a patched database |
+| release run | r31 (runs/r31_release.rst), in four passes after three faults of the patch and ECO stages: SIGNOFF PASS with the same limits and [frozen]: 130 cells added, 137 removed, 0 resized, 0 moved, 563 nets rerouted; setup at SS +9.70 ps, hold at FF +4.39 ps |
 
 ## Release 1.3
 
@@ -172,8 +219,18 @@ another run is named.
 
 ## Open items
 
-Release 1.3 has no open sign-off row, and signoff/pending is empty. What
+Release 1.4 has no open sign-off row, and signoff/pending is empty. What
 stays open or unchecked is listed here.
+
+- `signoff run signoff/iwe.toml --release` was not run on r31's results,
+  and `make signoff` of release 1.4 was not run from an empty build folder.
+  r31 ran in four passes in one build folder (runs/r31_release.rst), and on
+  its machine the measured parts sum to about 6 h 40 min.
+- `make patch-moves` and `make patch-loads` were not run for release 1.4,
+  so the endpoints that moved between releases 1.3 and 1.4 are not listed.
+- Release 1.3's final database as rebuilt in r31 was compared with r30's
+  only through its patch list and its sign-off slack figures, not file by
+  file.
 
 - r30's results were compared with r28's through r28's excerpts under
   runs/ and runs/signoff.csv, since r28's build folder was no longer at
@@ -199,12 +256,12 @@ stays open or unchecked is listed here.
   changed input that the patterns do not reach would be left unpatched, and
   only sign-off's equiv check of the final netlist against the new synthesis
   would find it. The nodes that it reuses and its rectifications are proved.
-- In r28 the core_clk port registers lie 31.0 ps from the mean arrival at
-  SS, within sign-off's 55.6 ps and 1.0 ps over the plan's 30 ps (r16
-  24.9 ps, r20 35.8 ps, r24 31.0 ps).
-- Setup at SS has 9.6 ps of margin in r28, 0.2 ps less than in release 1.2
-  and 2.7 ps less than in release 1.1.
-- Hold at FF has 3.9 ps of margin inside the block (r28). Hold at the chip's
+- In r31 the core_clk port registers lie 31.6 ps from the mean arrival at
+  SS, within sign-off's 55.6 ps and 1.6 ps over the plan's 30 ps (r16
+  24.9 ps, r20 35.8 ps, r24 and r28 31.0 ps).
+- Setup at SS has 9.7 ps of margin in r31, 0.1 ps less than in release 1.2
+  and 2.6 ps less than in release 1.1.
+- Hold at FF has 4.4 ps of margin inside the block (r31). Hold at the chip's
   top, with the block's views or flat, was not analysed.
 - The BUFx6f leaf drivers cost 583 hold buffers at the tree stage, because
   their registers see the clock earlier than those of the wide leaves, which
@@ -220,23 +277,30 @@ stays open or unchecked is listed here.
 - The locked [power] macro_mw values are added by signoff to the macros'
   own Liberty power, so the static drop analysis takes 81.8 mW of macro power
   where the requirement takes 34 mW for the macros in all. The analysis is
-  therefore the harder case, and r28 passes under it.
+  therefore the harder case, and r31 passes under it.
 - Mutant 11 arms the register side before its synchronizer has refilled,
   which shows only with a core reset shorter than the specified 80 ns minimum.
   No test from the specification kills it.
-- Mutant 22 leaves the bridge's core reset synchronizer output without
-  reset. `make core-reset-sync-proof` proves that it changes none of the
-  bridge's outputs while their qualifiers are high. It is not equivalent on
-  every output in every cycle. When the APB reset is asserted with a transfer
-  pending and the settle count full, and the core reset has not yet passed
-  the synchronizer, the original sees the core in reset in that first cycle
-  and aborts, which loads apb_prdata with 0. The mutant still sees the core
-  running and launches or finishes the transfer, loading the request fields
-  or apb_prdata. The same edge resets apb_pready and request in both, and the
-  next launch or finish reloads the fields at the edge on which the qualifier
-  rises. The interface leaves apb_prdata undefined while apb_pready is low,
-  and the core side samples the request fields only while request is high,
-  so no bench that follows the specification can see the difference.
+- `make reset-split-proof` lets every flop of the APB bridge, the register
+  block and the reset synchronizers take either value of an input that
+  changed in the global step before its edge, and proves by PDR that every
+  APB access ends within 11 apb_clk edges, that a core reset ends an access
+  in progress within 5, that an access set up in a core reset is refused, and
+  that a write ending without error sets QP_CONFIG[0]'s enable bit. Its
+  model runs core_clk 2 to 3.5 times as fast as apb_clk, against 9 times in
+  the clock plan, with NUM_QP = 2. The block needs the faster core_clk,
+  because after a core reset the core side must arm before the bridge's
+  first request crosses, and with clocks of equal speed an access can hang.
+  The model does not check read data, the absence of effect of a refused
+  access, or the APB reset's rules. A metastable flop settles within one
+  global step.
+- The bridge's core reset synchronizer feeds its first stage to logic, for
+  the release, which rises on an apb_clk edge. On an assertion within two
+  cycles of a release that stage can go metastable, and it then has one
+  apb_clk period, less its load path, to settle. The resolution time was not
+  computed for the kit's flop.
+- The interface's bounds on when an event is counted and when a retired task
+  is free were derived from the RTL and not measured in the bench.
 - In each of the walker's four end-offset subtractions the five carry steps
   of bit 31 feed nothing, since the difference uses the carries into bits 0
   to 30 only. Synthesis keeps them as modules, and a mutant in them cannot be
@@ -273,8 +337,9 @@ The test command is `bash .ci/run`, which installs what it uses and runs
 its own, and fails if either half fails. The source half, on 8 threads, runs
 the lock, design, bench, coverage and mutants checks, the reference model on
 the transcripts of the workload run and of the run with the READs of length 0,
-and the forwarding proof and the bridge's core
-reset proof, each with its false claim. The flow half, on 12 threads, runs
+the forwarding proof and the reset split proof, each with its false claim,
+and the reset domain check with its expected failure on release 1.3's
+bridge. The flow half, on 12 threads, runs
 synthesis, the floorplan and global placement, then the early sign-off run
 and the floorplan check (with its expected failure on a broken copy) side
 by side on the globally placed database. Synthesis runs on one thread, and
@@ -315,11 +380,12 @@ read its IR results, run after it.
 |---|---|
 | `make bench` | the 12 bench runs on the RTL; a run may name several tests, as `+test=read_hazards,forwarding` does |
 | `make forwarding-proof` | the k-induction proof that no READ meets the stage-4 account forwarding, and `forwarding-proof-bad`, its false stage-5 claim |
-| `make core-reset-sync-proof` | the k-induction proof that the APB bridge with its core reset synchronizer's output left without reset (mutant 22) changes no output that the interface defines, and `core-reset-sync-proof-bad`, the same claim on a one-stage synchronizer |
+| `make reset-split-proof` | the proof by PDR that every APB access ends, and three claims on the core reset, with every flop of the bridge, the register block and the reset synchronizers free to take either value of an input that changed just before its edge; `reset-split-proof-bad` finds the access that never ends on release 1.3's bridge |
+| `make reset-domains` | lists every flop or macro input that an asynchronously asserting reset reaches through logic without resetting it, and fails if there is one; `reset-domains-bad` must name release 1.3's bridge and register block |
 | `make model` | the two Murphi models, each under five minutes |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes. From release 1.3, `route` is the patch on the base, and `patch=0` routes the new synthesis through the whole flow instead |
-| `make base` | release 1.2's final database, built from commit f9c2faa in build/base on 12 threads |
-| `make base-compare reference=FOLDER` | the base's stage figures, ECO stage and final netlist, DEF and SPEF against those of another release 1.2 build |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each saved as a database under build/iwe; a stage reruns when the content of its inputs changes. From release 1.3, `route` is the patch on the base, the previous release's database, and `patch=0` routes the new synthesis through the whole flow instead |
+| `make base` | release 1.3's final database, built from commit fc14490 in build/base on 12 threads, whose own make builds release 1.2's database from commit f9c2faa in build/base/base first |
+| `make base-compare reference=FOLDER` | the base's stage figures, ECO stage and final netlist, DEF and SPEF against those of another build of the same release |
 | `make patch` | the functional ECO on the base's routed database, with its list of patched register inputs, new and removed cells under build/iwe/patch and its rerouted nets in build/iwe/reports/patch_rerouted.txt |
 | `make patch-moves` | every endpoint's worst setup slack at SS and hold slack at FF on the base's and the patched final database, with the paths of those that moved by more than 2 ps, in build/iwe/patch/moves/report.txt |
 | `make patch-loads` | after `make patch-moves`, the load changes on the untouched endpoints' paths by ground and neighbour, and every net whose wires differ between the two final DEFs, in build/iwe/patch/moves/loads.txt |
@@ -368,4 +434,4 @@ corner.
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and a record of each deciding run |
 | tests/cases/ | inputs that the project's own checks use, broken copies among them |
-| tests/formal/ | the forwarding proof's claims and its free-data RAM model, and the bridge's core reset miter |
+| tests/formal/ | the forwarding proof's claims and its free-data RAM model, and the reset split model with its metastability pass |
