@@ -12,7 +12,7 @@ on a die of 291.6 um by 146.88 um.
 
 ![Routed iwe, release 1.4 from run r31 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r31_release/routed_small.png)
 
-Release 1.4 is the commit that brought run r31 to the release table below.
+Release 1.4 is commit 21ecb17, the commit that brought run r31 to the release table below.
 Its design sources equal those of commit 34d07ef, which r31 built, but for
 one comment in flow/patch.tcl, which now names the cause that it describes
 correctly. r31 reached SIGNOFF PASS. Release 1.4 mends the APB bridge's
@@ -81,18 +81,18 @@ the macros' typical-only timing views are estimates at SS and FF.
 | 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 | 1.2 | f9c2faa | r24 | SIGNOFF PASS, also with `--release` | the same RTL, outline, floorplan, power grid, margins and limits as 1.1; scan chains stitched along the clock tree, synthesis buffers removed before global placement, the ECO on sign-off's port reference and BUFx6f leaf drivers took the hold buffers from 8,476 to 3,788, the placed instances from 97,658 to 92,845 and power at TT from 108.3 to 105.9 mW |
 | 1.3 | fc14490 | r30, first r28 at commit e83dc3a | SIGNOFF PASS, also with `--release` | a READ of length 0 is answered with one empty READ response and not counted in READ_REJECTED (commit cb44554); the layout is release 1.2's with a functional ECO of 110 cells added and 2 removed, 540 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.2's final database |
-| 1.4 | the commit after 34d07ef that names it | r31 | SIGNOFF PASS; `--release` not run | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
+| 1.4 | 21ecb17 | r31 | SIGNOFF PASS; `--release` not run | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
 
 The design sources of releases 1.1 to 1.3 equal those of the commit that
 their run built. These commands compare them and print nothing. Release
 1.4's differ from those of commit 34d07ef, which r31 built, in one comment
-of flow/patch.tcl, which the last command shows when it is run at release 1.4's commit.
+of flow/patch.tcl, which the last command shows.
 
     git diff --stat 54aa0e4 92ac380 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a32e034 f9c2faa -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat 893a4e6 e83dc3a -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a022521 fc14490 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
-    git diff --stat 34d07ef HEAD -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+    git diff --stat 34d07ef 21ecb17 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
 CI's side-by-side halves came after release 1.1, in commit ead1f6e, and
 change no stage of the flow.
