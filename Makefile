@@ -42,8 +42,9 @@ transcript: model-transcript
 	python3 model/check_transcript.py $(foreach run,$(transcript_runs),$(firstword $(wildcard build/signoff/function/bench/*$(run)*.log build/signoff/bench/bench/*$(run)*.log) missing-$(run)-log))
 
 # CI runs its two halves side by side, each on its own threads, and fails if either fails. The
-# flow half stops at global placement. Its synthesis runs on one thread, and the source half ends
-# before the floorplan starts, so the flow half's later stages take 12 threads.
+# flow half stops at global placement. Its synthesis runs on one thread, and the source half
+# outlasts it, so the source half's last checks, the reset split proof's three solver tasks among
+# them, run beside the flow half's floorplan and global placement on 12 threads.
 ci_source_threads = 8
 ci_flow_threads = 12
 

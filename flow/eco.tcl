@@ -73,8 +73,7 @@ set_max_fanout 100000 [current_design]
 # registers kept
 # On a patched database every cell that the base placed keeps its place, which sign-off's [frozen]
 # table checks. A larger register does not fit in its old sites, so registers are not resized here
-# and repair buffers their nets instead. In r31's second pass repair resized three
-# u_regs.response_data registers, and legalization moved them.
+# and repair buffers their nets instead.
 if {$::env(ECO_FROZEN) == 1} {
     set_dont_use [get_lib_cells {*/DFF* */SDF* */ASYNC_DFF*}]
 }

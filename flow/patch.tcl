@@ -151,7 +151,7 @@ puts "patch: [llength $new_cells] cells added, [llength $removed] removed"
 # Each new cell starts at the mean place of the drivers of its inputs and the loads of its outputs,
 # new cells that have a place included, and legalization then moves it to the nearest free sites.
 # The other loads of an input's net are left out, because a new cell on a widely spread control net
-# was otherwise drawn to that net's far loads, 110 um from its own load in r31.
+# was otherwise drawn to that net's far loads, far from its own load.
 for {set round 0} {$round < 4} {incr round} {
     foreach inst $new_cells {
         set x 0
