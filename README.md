@@ -310,9 +310,10 @@ stays open or unchecked is listed here.
   `make forwarding-proof` proves it.
 - The rtl check proves all but two compare points, u_key_check.header_qp[5]
   and [6], which pass 20,000 random cycles.
-- CI meets its aim of 20 minutes only on r30's machine, where it took
-  911 s (15 min) for commit ddfd466 and 1,033 s for release 1.2's commit
-  6371db0. On the earlier machines it took 1,537 s (26 min) for commit
+- CI meets its aim of 20 minutes only on the machines of r30 and r32. On
+  r30's it took 911 s (15 min) for commit ddfd466 and 1,033 s for release
+  1.2's commit 6371db0, and on r32's 841 s (14 min) for commit 72339fe,
+  whose source half holds the reset proofs. On the earlier machines it took 1,537 s (26 min) for commit
   6371db0 and 2,198 s (37 min) for commit bb65ffd, idle and with an empty
   HOME. The flow half alone sets that time, and global placement is its
   largest part. Release 1.3's netlist takes 15 routability iterations there
@@ -342,30 +343,36 @@ and the reset domain check with its expected failure on release 1.3's
 bridge. The flow half, on 12 threads, runs
 synthesis, the floorplan and global placement, then the early sign-off run
 and the floorplan check (with its expected failure on a broken copy) side
-by side on the globally placed database. Synthesis runs on one thread, and
-the source half ends before the floorplan starts. Before legalization the floorplan check does not
-judge the macro halos, and says so.
+by side on the globally placed database. Synthesis runs on one thread. The
+source half outlasts it, so the source half's last checks, the reset split
+proof's three solver tasks among them, run beside the flow half's floorplan
+and the start of global placement on 12 threads. Before legalization the
+floorplan check does not judge the macro halos, and says so.
 
 `bash .ci/run` was timed on fresh clones with an empty build folder and an
 empty HOME. Other runs shared the machine at the first two timings, with a
 load average of 7 to 11 on its 15 cores, and nothing else ran at the third.
-The last two were timed one after the other on the machine of run r30,
+The next two were timed one after the other on the machine of run r30,
 which runs the flow about twice as fast, with nothing else running. Commit
 6371db0 is release 1.2's, with the flow half on 6 threads, and commit
-ddfd466 has the flow half on 12 threads. The parts leave out the 3 s in which
-`.ci/run` checks its packages. The flow half sets the time, and global placement
+ddfd466 has the flow half on 12 threads. Commit 72339fe, whose source half
+holds the reset split proof and the reset domain check, was timed alone on
+the machine of run r32 (runs/r32_fresh_clone.rst). The parts leave out the
+3 s in which `.ci/run` checks its packages. The flow half sets the time, and global placement
 is the largest part of it. Commit e9e5f43 removes synthesis's buffers ahead
 of global placement (runs/r19_placement_buffers.rst), which took 8 minutes
 off it.
 
-| part, in seconds | commit ead1f6e | commit e9e5f43 | commit e20cc7c, alone | commit 6371db0, r30's machine | commit ddfd466, r30's machine |
-|---|---|---|---|---|---|
-| source half, all of it | 260 | 282 | 271 | 178 | 190 |
-| flow half: platform and synthesis | 430 | 523 | 521 | 273 | 254 |
-| flow half: floorplan | 169 | 232 | 234 | 129 | 122 |
-| flow half: placement to the end of global placement | 1,435 | 977 | 936 | 514 | 437 |
-| flow half: floorplan check, its broken copy and the early run | 125 | 137 | 175 | 114 | 95 |
-| CI in all, the halves side by side | 2,171 | 1,869 | 1,866 | 1,033 | 911 |
+| part, in seconds | commit ead1f6e | commit e9e5f43 | commit e20cc7c, alone | commit 6371db0, r30's machine | commit ddfd466, r30's machine | commit 72339fe, r32's machine |
+|---|---|---|---|---|---|---|
+| source half, all of it | 260 | 282 | 271 | 178 | 190 | 337 |
+| source half: the reset split proof | | | | | | 148 |
+| source half: its broken case and the reset domain check with its broken case | | | | | | 25 |
+| flow half: platform and synthesis | 430 | 523 | 521 | 273 | 254 | 211 |
+| flow half: floorplan | 169 | 232 | 234 | 129 | 122 | 108 |
+| flow half: placement to the end of global placement | 1,435 | 977 | 936 | 514 | 437 | 443 |
+| flow half: floorplan check, its broken copy and the early run | 125 | 137 | 175 | 114 | 95 | 76 |
+| CI in all, the halves side by side | 2,171 | 1,869 | 1,866 | 1,033 | 911 | 841 |
 
 The whole block is built and judged with `make signoff` from a checkout with
 an empty build folder. The flow and the sign-off command run on 12 threads.
