@@ -543,55 +543,55 @@ views check holds them to the routed tree.
      - run
    * - core_clk insertion delay at SS
      - 271.2 to 345.3 ps
-     - r31_release
+     - r32_fresh_clone
    * - core_clk insertion delay at FF
      - 174.6 to 227.9 ps
-     - r31_release
+     - r32_fresh_clone
    * - core_clk insertion delay at TT
      - 210.4 to 270.2 ps
-     - r31_release
+     - r32_fresh_clone
    * - apb_clk insertion delay at SS
      - 97.4 to 167.5 ps
-     - r31_release
+     - r32_fresh_clone
    * - apb_clk insertion delay at FF
      - 62.9 to 116.5 ps
-     - r31_release
+     - r32_fresh_clone
    * - apb_clk insertion delay at TT
      - 75.7 to 135.7 ps
-     - r31_release
+     - r32_fresh_clone
    * - core_clk port registers from their mean arrival, SS / TT / FF
      - 31.6 / 26.3 / 23.5 ps
-     - r31_release
+     - r32_fresh_clone
    * - mean core_clk arrival at the registers, SS / TT / FF
      - 331.7 / 250.8 / 205.6 ps
-     - r31_release
+     - r32_fresh_clone
    * - power at TT on the workload
      - 105.9 mW
-     - r31_release
+     - r32_fresh_clone
    * - of which the macros, as analysed
      - 81.8 mW
-     - r31_release
+     - r32_fresh_clone
    * - of which the logic and clock tree
      - 24.1 mW
-     - r31_release
+     - r32_fresh_clone
    * - worst static drop on VDD
      - 2.65% (18.5 mV) over u_pdu_builder.u_staging_1 at (185.8, 93.4) um
-     - r31_release
+     - r32_fresh_clone
    * - worst static drop on VSS
      - 2.25% (15.8 mV) over u_pdu_builder.u_staging_2 at (225.8, 53.4) um
-     - r31_release
+     - r32_fresh_clone
    * - M6 and M7 tracks under the straps
      - 18.7% / 21.9%
-     - r31_release
+     - r32_fresh_clone
    * - cell area in the models, standard cells and macros
      - 22,487 um\ :sup:`2`
-     - r31_release
+     - r32_fresh_clone
    * - placed instances, the 13 macros included
      - 92,946
-     - r31_release
+     - r32_fresh_clone
    * - flops in each of scan chains 0 to 14
      - 964 or 965
-     - r31_release
+     - r32_fresh_clone
    * - flops in scan chain 15
      - 75
-     - r31_release
+     - r32_fresh_clone

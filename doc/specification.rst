@@ -919,8 +919,9 @@ instances, measured by the project's own script.
 Layout as built
 ---------------
 
-Run r31 built the layout of release 1.4 from the sources of commit 34d07ef,
-as release 1.3's layout with a functional ECO.
+Run r32 built the layout of release 1.4 from the sources of commit 72339fe,
+as release 1.3's layout with a functional ECO, in one ``make signoff`` from
+a fresh clone.
 Its main figures against the targets of the sections above are these. The
 margin is the target less the figure, so a negative margin is a miss.
 
@@ -930,11 +931,11 @@ margin is the target less the figure, so a negative margin is a miss.
 
    * - figure
      - target
-     - r31
+     - r32
      - margin
    * - utilization of the core
      - 52% at the floorplan
-     - 54.6% routed, taps included
+     - 54.7% routed, taps included
      - a record
    * - static drop, VDD / VSS, at TT
      - 3%

@@ -332,12 +332,22 @@ modes. A dash marks a figure that the stage does not give.
      - 0
      - 92,946
      - 22,696
+   * - r32_fresh_clone
+     - 32
+     - make signoff in a fresh clone as one command, two bases and functional ECO, release 1.4; SIGNOFF PASS, --release PASS, results equal r31's
+     - +9.7
+     - 0
+     - +4.4
+     - -
+     - 0
+     - 92,946
+     - 22,696
 
 Cells count every instance of the netlist or the database but the fillers,
 with taps, buffers and the 13 macros included. Area is standard cells and
 macros. Overflow is the global router's, and DRC counts the detailed router's
 markers that remained. r25's database equals r24's, so its timing and counts
-are r24's sign-off figures. r28's base equals r24's too, and r29's and r30's sign-off figures equal r28's. r26's slacks are
+are r24's sign-off figures. r28's base equals r24's too, r29's and r30's sign-off figures equal r28's, and r32's equal r31's. r26's slacks are
 from the ECO stage's own extraction of the patched database, at the flow's
 corners, since sign-off did not run on it. The sign-off command's excerpts under runs/ give
 no local build path.

@@ -10,12 +10,12 @@ one flat hard block on ASAP7 with the metal stack trimmed to M1 through M7,
 with a 900 MHz core clock, a 100 MHz APB register clock and 13 SRAM macros,
 on a die of 291.6 um by 146.88 um.
 
-![Routed iwe, release 1.4 from run r31 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r31_release/routed_small.png)
+![Routed iwe, release 1.4 from run r32 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r32_fresh_clone/routed_small.png)
 
-Release 1.4 is commit 21ecb17, the commit that brought run r31 to the release table below.
-Its design sources equal those of commit 34d07ef, which r31 built, but for
-one comment in flow/patch.tcl, which now names the cause that it describes
-correctly. r31 reached SIGNOFF PASS. Release 1.4 mends the APB bridge's
+Release 1.4 is the commit that adds runs/r32_fresh_clone.rst. Its design sources equal those of commit 72339fe,
+which run r32 built with one `make signoff` from a fresh clone and an empty
+build folder. r32 reached SIGNOFF PASS, and `signoff run --release` passed
+on its results. Release 1.4 mends the APB bridge's
 handling of the core reset, and its layout is release 1.3's, changed by a
 functional ECO. Release 1.3 (commit fc14490, run r30), release 1.2 (commit
 f9c2faa, run r24) and release 1.1 (commit 92ac380, run r16) stay buildable
@@ -36,42 +36,42 @@ release 1.4 takes it (see Release 1.4).
 
 ## Targets and results
 
-Every figure comes from run r31 on commit 34d07ef, the run of release 1.4
-(runs/r31_release.rst), unless the table names another run. Figures that rest on
+Every figure comes from run r32 on commit 72339fe, the run of release 1.4
+(runs/r32_fresh_clone.rst), unless the table names another run. Figures that rest on
 the macros' typical-only timing views are estimates at SS and FF.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sustained transmit rate (bench_tx_gbps) on the workload traffic (specification, Staging, credits and sizing) | at least 225 Gb/s | 230.4 Gb/s | r31 | 34d07ef |
-| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r31 | 34d07ef |
-| bench runs on the RTL | all pass | 12 runs of 12, with the five zero-length READ tests and reset_after_release; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r31 | 34d07ef |
-| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r31 | 34d07ef |
-| coverage of lines and branches | 90% | 99.8%, 99.5% | r31 | 34d07ef |
-| mutants caught (general, control) | 85%, 70% | 96.7% (29 of 30), 100% | r31 | 34d07ef |
+| sustained transmit rate (bench_tx_gbps) on the workload traffic (specification, Staging, credits and sizing) | at least 225 Gb/s | 230.4 Gb/s | r32 | 72339fe |
+| READ request to host read request (bench_read_latency_cycles) | at most 10 cycles | 9 cycles | r32 | 72339fe |
+| bench runs on the RTL | all pass | 12 runs of 12, with the five zero-length READ tests and reset_after_release; the bench check passes 16 of 16 items, the 12 runs, the dut, 2 clocks and the reset | r32 | 72339fe |
+| bench runs on the synthesized and final netlists (gatesim) | all pass | 24 of 24, the 12 runs on each | r32 | 72339fe |
+| coverage of lines and branches | 90% | 99.8%, 99.5% | r32 | 72339fe |
+| mutants caught (general, control) | 85%, 70% | 96.7% (29 of 30), 100% | r32 | 72339fe |
 | stage-4 account forwarding serves no READ | proved | proved by k-induction, the false stage-5 claim fails | `make forwarding-proof` | 3610568 |
 | every APB access ends, with each bridge, register and reset synchronizer flop free to take either value of a changing input | proved | proved by PDR within 11 apb_clk edges, with three claims on the core reset; release 1.3's bridge fails | `make reset-split-proof` | 238ffc1 |
 | flops or macro inputs that an asynchronously asserting reset reaches through logic without resetting them | none | none; release 1.3's bridge and register block are named | `make reset-domains` | 2b201f9 |
-| setup WNS, func, SS / TT / FF | met | +9.7 / +201.9 / +267.6 ps | r31 | 34d07ef |
-| hold WNS, both modes, SS / TT / FF | met | +7.6 / +8.8 / +4.4 ps | r31 | 34d07ef |
-| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 31.6 ps, over the plan | r31 | 34d07ef |
-| clock pin slew at TT | at most 60 ps | 49.4 ps | r31 | 34d07ef |
-| static IR drop, VDD / VSS | at most 3% | 2.65% / 2.25% | r31 | 34d07ef |
-| power at TT, the workload | below 108.3 mW (release 1.2) | 105.9 mW, of which 81.8 mW macros and 24.1 mW logic (clock 8.95, sequential 12.89, combinational 2.29 mW); release 1.1 108.3 mW with 26.5 mW logic | r31 | 34d07ef |
-| hold buffers in the final database | at most 3,900 (release 1.2) | 3,788 (3,532 at the tree, 236 at global route, 20 in the ECO), by `make hold-buffers` on release 1.2; release 1.3's patch and ECO stage added none, and release 1.4's ECO stage adds 3; release 1.1 8,476 | r24, r31 | a32e034, 34d07ef |
-| placed instances, fillers excluded | at most 94,000 (release 1.2) | 92,946, release 1.3's 92,953 with 130 cells added and 137 removed; release 1.1 97,658 | r31 | 34d07ef |
-| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r31 | 34d07ef |
-| router markers after the ECO | none | 0 | r31 | 34d07ef |
-| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r31 | 34d07ef |
-| slew, capacitance and fanout | within Liberty and the SDC | met | r31 | 34d07ef |
-| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r31 | 34d07ef |
-| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r31 own check | 34d07ef |
-| no shape above M7, signals on M2 to M7 | none | none | r31 own check | 34d07ef |
-| SLVT share | at most 32% of instances | 0.5% of logic cells | r31 own check | 34d07ef |
-| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r31 own check | 34d07ef |
-| unknown control outputs after reset | none | none | r31 own check | 34d07ef |
-| reset port to gated handshake output, SS | one core period with the output budget | 116.2 ps slack, worst (core_rst_n to host_rsp_ready); r24 139.2 ps, lower since release 1.3's patch loads the core reset synchronizer's output inverter | r31 own check | 34d07ef |
-| utilization of the core | 52% at the floorplan | 54.2% routed (54.6% with taps) | r31 own check | 34d07ef |
-| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,719 synthesized; release 1.3 87,829 | r31 | 34d07ef |
+| setup WNS, func, SS / TT / FF | met | +9.7 / +201.9 / +267.6 ps | r32 | 72339fe |
+| hold WNS, both modes, SS / TT / FF | met | +7.6 / +8.8 / +4.4 ps | r32 | 72339fe |
+| core_clk port registers to the mean arrival, func, SS | 30 ps (plan), 55.6 ps (sign-off) | 31.6 ps, over the plan | r32 | 72339fe |
+| clock pin slew at TT | at most 60 ps | 49.4 ps | r32 | 72339fe |
+| static IR drop, VDD / VSS | at most 3% | 2.65% / 2.25% | r32 | 72339fe |
+| power at TT, the workload | below 108.3 mW (release 1.2) | 105.9 mW, of which 81.8 mW macros and 24.1 mW logic (clock 8.95, sequential 12.89, combinational 2.29 mW); release 1.1 108.3 mW with 26.5 mW logic | r32 | 72339fe |
+| hold buffers in the final database | at most 3,900 (release 1.2) | 3,788 (3,532 at the tree, 236 at global route, 20 in the ECO), by `make hold-buffers` on release 1.2; release 1.3's patch and ECO stage added none, and release 1.4's ECO stage adds 3; release 1.1 8,476 | r24, r32 | a32e034, 72339fe |
+| placed instances, fillers excluded | at most 94,000 (release 1.2) | 92,946, release 1.3's 92,953 with 130 cells added and 137 removed; release 1.1 97,658 | r32 | 72339fe |
+| DRC, LVS | clean | pass (DRC on 90 of 450 windows) | r32 | 72339fe |
+| router markers after the ECO | none | 0 | r32 | 72339fe |
+| RTL against the final netlist (rtl check) | proved | 45,943 of 45,945 points proved, 2 pass 20,000 random cycles | r32 | 72339fe |
+| slew, capacitance and fanout | within Liberty and the SDC | met | r32 | 72339fe |
+| views against the final database | equal | equal, insertion within 0.1 ps at every corner | r32 | 72339fe |
+| M6 / M7 strap share | at most 20% / 25% of tracks | 18.7% / 21.9% | r32 own check | 72339fe |
+| no shape above M7, signals on M2 to M7 | none | none | r32 own check | 72339fe |
+| SLVT share | at most 32% of instances | 0.5% of logic cells | r32 own check | 72339fe |
+| scan chains | 16, core chains within 5% | 16, 964 or 965 flops, 0.06% | r32 own check | 72339fe |
+| unknown control outputs after reset | none | none | r32 own check | 72339fe |
+| reset port to gated handshake output, SS | one core period with the output budget | 116.2 ps slack, worst (core_rst_n to host_rsp_ready); r24 139.2 ps, lower since release 1.3's patch loads the core reset synchronizer's output inverter | r32 own check | 72339fe |
+| utilization of the core | 52% at the floorplan | 54.2% routed (54.7% with taps) | r32 own check | 72339fe |
+| synthesized cells, NUM_QP = 32 | about 85,000 (corrected estimate), at most 150,000 | 87,719 synthesized; release 1.3 87,829 | r32 | 72339fe |
 
 ## Releases
 
@@ -81,18 +81,16 @@ the macros' typical-only timing views are estimates at SS and FF.
 | 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 | 1.2 | f9c2faa | r24 | SIGNOFF PASS, also with `--release` | the same RTL, outline, floorplan, power grid, margins and limits as 1.1; scan chains stitched along the clock tree, synthesis buffers removed before global placement, the ECO on sign-off's port reference and BUFx6f leaf drivers took the hold buffers from 8,476 to 3,788, the placed instances from 97,658 to 92,845 and power at TT from 108.3 to 105.9 mW |
 | 1.3 | fc14490 | r30, first r28 at commit e83dc3a | SIGNOFF PASS, also with `--release` | a READ of length 0 is answered with one empty READ response and not counted in READ_REJECTED (commit cb44554); the layout is release 1.2's with a functional ECO of 110 cells added and 2 removed, 540 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.2's final database |
-| 1.4 | 21ecb17 | r31 | SIGNOFF PASS; `--release` not run | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
+| 1.4 | the commit that adds runs/r32_fresh_clone.rst | r32, first r31 at commit 34d07ef | SIGNOFF PASS, also with `--release` | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
 
-The design sources of releases 1.1 to 1.3 equal those of the commit that
-their run built. These commands compare them and print nothing. Release
-1.4's differ from those of commit 34d07ef, which r31 built, in one comment
-of flow/patch.tcl, which the last command shows.
+The design sources of each release equal those of the commit that its run
+built. These commands compare them and print nothing.
 
     git diff --stat 54aa0e4 92ac380 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a32e034 f9c2faa -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat 893a4e6 e83dc3a -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a022521 fc14490 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
-    git diff --stat 34d07ef 21ecb17 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+    git diff --stat 72339fe HEAD -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
 CI's side-by-side halves came after release 1.1, in commit ead1f6e, and
 change no stage of the flow.
@@ -101,14 +99,16 @@ A release is rebuilt by checking out its commit and running `make signoff`
 from an empty build folder. Releases 1.1 and 1.2 stay buildable from their
 commits. On 12 threads r16 took 5 h 20 min, r17 2 h 45 min on a second
 machine of the same kind, r24 3 h 53 min, r28, base and ECO together,
-6 h 32 min with its stop left out, and r30, base and ECO together with the
-stages side by side, 3 h 18 min on a faster machine. `make base` rebuilds release 1.2's final
+6 h 32 min with its stop left out, r30, base and ECO together with the
+stages side by side, 3 h 18 min on a faster machine, and r32, release 1.4
+with its two bases, 3 h 56 min on a machine a little faster than r30's. `make base` rebuilds release 1.2's final
 database from commit f9c2faa alone, without views or sign-off, and took
 3 h 22 min in r25 on a shared machine. r28's base equals r24's in every
 stage figure, the ECO stage and the final netlist, DEF and SPEF, the second
 reproduction of release 1.2. The records are runs/r15_release.rst,
 runs/r16_closing.rst, runs/r17_reproduction.rst, runs/r24_release.rst,
-runs/r28_release.rst, runs/r30_fresh_clone.rst and runs/r31_release.rst.
+runs/r28_release.rst, runs/r30_fresh_clone.rst, runs/r31_release.rst and
+runs/r32_fresh_clone.rst.
 The runs that led to release 1.2 are recorded in runs/r18_scan_order.rst to
 runs/r23_leaf_drivers.rst.
 
@@ -153,10 +153,11 @@ resets). Its layout is release 1.3's, changed by a functional ECO, and
 | bench on the RTL | 12 runs pass, with the test reset_after_release, which asserts a second core reset in each of the first apb_clk cycles after a release with an access in flight; mutants 29 of 30 and 20 of 20; lines 99.803%, branches 99.527% |
 | proofs | `make reset-split-proof` proves that every APB access ends with each flop free to take either value of a changing input, and finds the hang on release 1.3's bridge; `make reset-domains` finds no flop that an asynchronously asserting reset reaches without resetting it, and names release 1.3's bridge and register block |
 | reference model | the workload and zero-length transcripts match (320 and 1,155 packets) |
-| base | release 1.3's final database rebuilt from commit fc14490 in r31; its patch list equals r28's byte for byte, and its final database gives r30's setup and hold slack at sign-off (+9.637 / +3.855 ps) |
+| base | release 1.3's final database rebuilt from commit fc14490 in r31 and r32; its patch list equals r28's byte for byte in both, and in r31 its final database gave r30's setup and hold slack at sign-off (+9.637 / +3.855 ps) |
 | patch | 60 register inputs, 101 cells added, 137 removed, 508 nets rerouted, 0 router markers |
 | ECO stage | 29 cells added, 26 of them buffers on the 9 nets whose slew it repaired and 3 hold buffers, none resized or moved; register cells are left out of its choices on a patched database |
-| release run | r31 (runs/r31_release.rst), in four passes after three faults of the patch and ECO stages: SIGNOFF PASS with the same limits and [frozen]: 130 cells added, 137 removed, 0 resized, 0 moved, 563 nets rerouted; setup at SS +9.70 ps, hold at FF +4.39 ps |
+| first run | r31 (runs/r31_release.rst), in four passes in one build folder after three faults of the patch and ECO stages, which commits 1c13a48, 031b036 and 34d07ef mend |
+| release run | r32 (runs/r32_fresh_clone.rst), one `make signoff` from a fresh clone of commit 72339fe in 3 h 56 min: SIGNOFF PASS with the same limits and [frozen], 130 cells added, 137 removed, 0 resized, 0 moved, 563 nets rerouted; setup at SS +9.70 ps, hold at FF +4.39 ps; `--release` PASS; every sign-off figure, own check line and the layout picture equal r31's |
 
 ## Release 1.3
 
@@ -222,15 +223,16 @@ another run is named.
 Release 1.4 has no open sign-off row, and signoff/pending is empty. What
 stays open or unchecked is listed here.
 
-- `signoff run signoff/iwe.toml --release` was not run on r31's results,
-  and `make signoff` of release 1.4 was not run from an empty build folder.
-  r31 ran in four passes in one build folder (runs/r31_release.rst), and on
-  its machine the measured parts sum to about 6 h 40 min.
+- In r32 the lock check was not applicable inside `make signoff`, because
+  the fresh clone stood where the sign-off command found no original of the
+  locked limits to compare. The release check on r32's results compared
+  them and passed.
 - `make patch-moves` and `make patch-loads` were not run for release 1.4,
   so the endpoints that moved between releases 1.3 and 1.4 are not listed.
-- Release 1.3's final database as rebuilt in r31 was compared with r30's
-  only through its patch list and its sign-off slack figures, not file by
-  file.
+- Release 1.3's final database as rebuilt in r31 and r32 was compared with
+  r30's only through its patch list and, in r31, its sign-off slack
+  figures, not file by file. r32's final GDS, DEF, SPEF and views were not
+  compared file by file with r31's.
 
 - r30's results were compared with r28's through r28's excerpts under
   runs/ and runs/signoff.csv, since r28's build folder was no longer at
@@ -239,10 +241,12 @@ stays open or unchecked is listed here.
   of `make patch-moves` and `make patch-loads` are equal. r30's final GDS,
   DEF, SPEF and views were not compared file by file with r28's, nor its
   base with r24's.
-- `make signoff` met its aim of 6 h in r30 (3 h 18 min) on a machine that
-  runs the flow about twice as fast as those of r24 and r28. On those
-  machines its time is a sum of measured parts (5 h 13 min with r24's base,
-  5 h 51 min with r28's) and was not run as one command.
+- `make signoff` met its aim of 6 h in r30 (3 h 18 min) and for release 1.4
+  in r32 (3 h 56 min), on machines that run the flow about twice as fast as
+  those of r24, r28 and r31. On those machines its time is a sum of measured
+  parts (5 h 13 min with r24's base, 5 h 51 min with r28's for release 1.3,
+  about 6 h 40 min in r31 for release 1.4, over the aim) and was not run as
+  one command.
 - 90 endpoint checks whose paths the patch touched neither before nor after
   moved by more than 2 ps in r27 and r28, the largest by +18.9 and -11.3 ps,
   all with more than 79 ps of slack left. `make patch-loads` traced their
@@ -256,12 +260,12 @@ stays open or unchecked is listed here.
   changed input that the patterns do not reach would be left unpatched, and
   only sign-off's equiv check of the final netlist against the new synthesis
   would find it. The nodes that it reuses and its rectifications are proved.
-- In r31 the core_clk port registers lie 31.6 ps from the mean arrival at
+- In r32 the core_clk port registers lie 31.6 ps from the mean arrival at
   SS, within sign-off's 55.6 ps and 1.6 ps over the plan's 30 ps (r16
   24.9 ps, r20 35.8 ps, r24 and r28 31.0 ps).
-- Setup at SS has 9.7 ps of margin in r31, 0.1 ps less than in release 1.2
+- Setup at SS has 9.7 ps of margin in r32, 0.1 ps less than in release 1.2
   and 2.6 ps less than in release 1.1.
-- Hold at FF has 4.4 ps of margin inside the block (r31). Hold at the chip's
+- Hold at FF has 4.4 ps of margin inside the block (r32). Hold at the chip's
   top, with the block's views or flat, was not analysed.
 - The BUFx6f leaf drivers cost 583 hold buffers at the tree stage, because
   their registers see the clock earlier than those of the wide leaves, which
@@ -277,7 +281,7 @@ stays open or unchecked is listed here.
 - The locked [power] macro_mw values are added by signoff to the macros'
   own Liberty power, so the static drop analysis takes 81.8 mW of macro power
   where the requirement takes 34 mW for the macros in all. The analysis is
-  therefore the harder case, and r31 passes under it.
+  therefore the harder case, and r32 passes under it.
 - Mutant 11 arms the register side before its synchronizer has refilled,
   which shows only with a core reset shorter than the specified 80 ns minimum.
   No test from the specification kills it.
@@ -397,7 +401,7 @@ read its IR results, run after it.
 | `make patch-moves` | every endpoint's worst setup slack at SS and hold slack at FF on the base's and the patched final database, with the paths of those that moved by more than 2 ps, in build/iwe/patch/moves/report.txt |
 | `make patch-loads` | after `make patch-moves`, the load changes on the untouched endpoints' paths by ground and neighbour, and every net whose wires differ between the two final DEFs, in build/iwe/patch/moves/loads.txt |
 | `make views` | the hand-off views under build/views (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC) and their check against the final database |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20, 3 h 53 min in r24, 6 h 32 min in r28 with the base, on a shared machine, and 3 h 18 min in r30 with the base and the stages side by side, on a faster machine |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/iwe.toml` and the own checks; from a fresh clone on 12 threads, 5 h 20 min in r16, 2 h 45 min in r17 on a second machine, 4 h 41 min in r20, 3 h 53 min in r24, 6 h 32 min in r28 with the base, on a shared machine, 3 h 18 min in r30 with the base and the stages side by side, on a faster machine, and 3 h 56 min in r32 for release 1.4 with its two bases |
 | `make hold-buffers` | the hold buffers of the tree, global route and final databases by the sink that each delays, and the scan links that carry them |
 | `make hold-study` | adds FF hold slack with and without the hold buffers, and the placement estimate against extraction, in build/hold/report.txt |
 | `make own-checks` | the own checks on the final database, each with its broken-input case |
