@@ -15,14 +15,12 @@ excerpts below.
 
 Commit 72339fe differs from commit 34d07ef, which r31 built in four passes,
 in two comments of the flow scripts, which no longer describe r31, and in
-the comment on CI in the Makefile. The release commit differs from 72339fe
-only in documents and run records, and this command prints nothing.
+the comment on CI in the Makefile. Release 1.4's commit bb09701 differs from
+72339fe only in documents and run records, and this command prints nothing.
 
 .. code-block:: text
 
-   git diff --stat 72339fe HEAD -- rtl tb macros model constraints flow scripts signoff design.json Makefile
-
-HEAD stands for the commit that the README names as release 1.4.
+   git diff --stat 72339fe bb09701 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
 Time by stage
 -------------

@@ -12,7 +12,8 @@ on a die of 291.6 um by 146.88 um.
 
 ![Routed iwe, release 1.4 from run r32 (macros grey with their pin edge red, M7 straps green, cells blue, placement blockages yellow, pins magenta)](runs/r32_fresh_clone/routed_small.png)
 
-Release 1.4 is the commit that adds runs/r32_fresh_clone.rst. Its design sources equal those of commit 72339fe,
+Release 1.4 is commit bb09701, the commit that brought run r32 to the release
+table below. Its design sources equal those of commit 72339fe,
 which run r32 built with one `make signoff` from a fresh clone and an empty
 build folder. r32 reached SIGNOFF PASS, and `signoff run --release` passed
 on its results. Release 1.4 mends the APB bridge's
@@ -81,7 +82,7 @@ the macros' typical-only timing views are estimates at SS and FF.
 | 1.1 | 92ac380 | r16, reproduced by r17 | SIGNOFF PASS, also with `--release` | the ECO repairs to the sign-off limits only (commit cd66cd7), which took setup at SS to +12.3 ps, and a clock leaf whose registers span more than 45 um is split (commit f8e8f8f), which took clock pin slew at TT to 47.9 ps |
 | 1.2 | f9c2faa | r24 | SIGNOFF PASS, also with `--release` | the same RTL, outline, floorplan, power grid, margins and limits as 1.1; scan chains stitched along the clock tree, synthesis buffers removed before global placement, the ECO on sign-off's port reference and BUFx6f leaf drivers took the hold buffers from 8,476 to 3,788, the placed instances from 97,658 to 92,845 and power at TT from 108.3 to 105.9 mW |
 | 1.3 | fc14490 | r30, first r28 at commit e83dc3a | SIGNOFF PASS, also with `--release` | a READ of length 0 is answered with one empty READ response and not counted in READ_REJECTED (commit cb44554); the layout is release 1.2's with a functional ECO of 110 cells added and 2 removed, 540 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.2's final database |
-| 1.4 | the commit that adds runs/r32_fresh_clone.rst | r32, first r31 at commit 34d07ef | SIGNOFF PASS, also with `--release` | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
+| 1.4 | bb09701 | r32, first r31 at commit 34d07ef | SIGNOFF PASS, also with `--release` | the APB bridge takes the core reset only from its own synchronizer, and the handshake synchronizers have no reset (commit 2b201f9); the layout is release 1.3's with a functional ECO of 130 cells added and 137 removed, 563 nets rerouted and no start cell moved or resized, the same limits and [frozen] against release 1.3's final database |
 
 The design sources of each release equal those of the commit that its run
 built. These commands compare them and print nothing.
@@ -90,7 +91,7 @@ built. These commands compare them and print nothing.
     git diff --stat a32e034 f9c2faa -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat 893a4e6 e83dc3a -- rtl tb macros model constraints flow scripts signoff design.json Makefile
     git diff --stat a022521 fc14490 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
-    git diff --stat 72339fe HEAD -- rtl tb macros model constraints flow scripts signoff design.json Makefile
+    git diff --stat 72339fe bb09701 -- rtl tb macros model constraints flow scripts signoff design.json Makefile
 
 CI's side-by-side halves came after release 1.1, in commit ead1f6e, and
 change no stage of the flow.
