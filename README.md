@@ -148,6 +148,11 @@ resets). Its layout is release 1.3's, changed by a functional ECO, and
    its [frozen] table against the base's final database, and the own checks
    run as for release 1.3.
 
+Every script of the earlier releases' ECOs still runs in this build. Release
+1.3's patch runs from its own commit fc14490 inside `make base`, and release
+1.2's ECO stage from commit f9c2faa inside that, so none is kept outside the
+build.
+
 | item | state |
 |---|---|
 | RTL change | commit 2b201f9, listed in the specification's RTL changes after the freeze |
